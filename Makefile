@@ -204,9 +204,9 @@ xcheck:
 prove:
 	scripts/prove.sh $(PROVE_PATCH)
 
-# The two mutants of the admission unit that the mutation check leaves
-# alive, each proved equal to the unit at its ports. MUTANT_PATCH may name
-# a patch from tests/cases/mutant_proof, on which the target fails.
+# Four of the mutants that the mutation checks leave alive, each proved to
+# change no port of its unit that the block reads. MUTANT_PATCH may name a
+# patch from tests/cases/mutant_proof, on which the target fails.
 prove-mutants:
 	scripts/prove_mutants.sh $(MUTANT_PATCH)
 

@@ -14,19 +14,9 @@ module cpe_ingress_check
   // RESET
   // The registers start unknown, so rst_n is held low until the first
   // rising edge of clk and the checks wait for that edge.
-  logic reset_done = 1'b0;
+  logic reset_done;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_done <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (!reset_done) begin
-      assume (!rst_n);
-    end
-  end
+  formal_reset u_reset (.clk, .rst_n, .reset_done);
 
   // LANE BOUND
   // A lane never holds more than four events while it has more than four

@@ -107,19 +107,9 @@ module slice_admit_miter
   // RESET
   // Both copies power up in the same unknown state, and rst_n is held low
   // up to the first rising edge of clk.
-  logic reset_done = 1'b0;
+  logic reset_done;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_done <= 1'b1;
-    end
-  end
-
-  always_comb begin
-    if (!reset_done) begin
-      assume (!rst_n);
-    end
-  end
+  formal_reset u_reset (.clk, .rst_n, .reset_done);
 
   // SAME POWER-UP STATE
   always_comb begin

@@ -3,34 +3,40 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 if [ $# -eq 0 ]; then
-  set -- formal/admit_mutants/*.patch
+  set -- formal/mutants/*/*.patch
 fi
-job=formal/slice_admit_mutant.sby
-unit=rtl/slice_admit.sv
-root=build/formal/slice_admit_mutant
+root=build/formal/mutants
 
 source scripts/proof_common.sh
 require_tools sby yosys yosys-smtbmc yices-smt2 patch
 
 # MUTATED COPIES
-# Each patch gives a copy of the admission unit, renamed so that the miter
-# can hold it beside the original.
+# Each patch changes one RTL file, rtl/UNIT.sv, and is proved by the job
+# formal/UNIT_mutant.sby on a copy of the unit renamed UNIT_mutant, which
+# the job's miter holds beside the original.
 outs=()
 for case_patch in "$@"; do
-  if [ "$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$case_patch" | sort -u)" != "$unit" ]; then
-    echo "prove_mutants: $case_patch does not patch $unit alone" >&2
+  targets=$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$case_patch" | sort -u)
+  unit=$(basename "$targets" .sv)
+  job=formal/${unit}_mutant.sby
+  if [ "$(printf '%s\n' "$targets" | wc -l)" -ne 1 ] || [ "$targets" != "rtl/$unit.sv" ]; then
+    echo "prove_mutants: $case_patch does not patch one file of rtl/" >&2
     exit 1
   fi
-  out=$root/$(basename "$case_patch" .patch)
+  if [ ! -f "$job" ]; then
+    echo "prove_mutants: no job $job for $case_patch" >&2
+    exit 1
+  fi
+  out=$root/$unit/$(basename "$case_patch" .patch)
   rm -rf "$out"
   mkdir -p "$out"
-  patch -s -p1 -r - -o - "$unit" < "$case_patch" > "$out/slice_admit_mutant.sv"
-  sed -i 's/^module slice_admit$/module slice_admit_mutant/' "$out/slice_admit_mutant.sv"
-  if ! grep -qx 'module slice_admit_mutant' "$out/slice_admit_mutant.sv"; then
-    echo "prove_mutants: no module slice_admit in the copy from $case_patch" >&2
+  patch -s -p1 -r - -o - "$targets" < "$case_patch" > "$out/${unit}_mutant.sv"
+  sed -i -E "s/^module $unit( |\$)/module ${unit}_mutant\\1/" "$out/${unit}_mutant.sv"
+  if ! grep -qE "^module ${unit}_mutant( |\$)" "$out/${unit}_mutant.sv"; then
+    echo "prove_mutants: no module $unit in the copy from $case_patch" >&2
     exit 1
   fi
-  sed "/^\[files\]/a slice_admit_mutant.sv $out/slice_admit_mutant.sv" "$job" > "$out/job.sby"
+  sed "/^\[files\]/a ${unit}_mutant.sv $out/${unit}_mutant.sv" "$job" > "$out/job.sby"
   outs+=("$out")
 done
 
@@ -51,9 +57,10 @@ wait || true
 
 status=0
 for out in "${outs[@]}"; do
-  echo "$(basename "$out"):"
+  name=$(basename "$(dirname "$out")")/$(basename "$out")
+  echo "$name:"
   if ! proof_passed "$out" "  "; then
-    echo "prove_mutants: $(basename "$out") not proved, see $out/prove.log" >&2
+    echo "prove_mutants: $name not proved, see $out/prove.log" >&2
     status=1
   fi
 done
