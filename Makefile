@@ -204,7 +204,7 @@ xcheck:
 prove:
 	scripts/prove.sh $(PROVE_PATCH)
 
-# Four of the mutants that the mutation checks leave alive, each proved to
+# The five mutants that the mutation checks leave alive, each proved to
 # change no port of its unit that the block reads. MUTANT_PATCH may name a
 # patch from tests/cases/mutant_proof, on which the target fails.
 prove-mutants:

@@ -1,5 +1,7 @@
-// Miter of the context pipeline against a mutated copy, for the formal proof.
-module slice_ctx_pipe_miter
+// Miter of the slice's context pipeline and step table against a copy of
+// the two with one unit mutated, for the formal proofs: MUTATE_PIPE gives
+// the copy the mutated pipeline, MUTATE_RAM the mutated step-table wrapper.
+module slice_pipe_miter
   import cpe_pkg::*;
 (
   input logic         clk,
@@ -19,15 +21,15 @@ module slice_ctx_pipe_miter
   input logic [2:0]   free_room,
   input logic         reply_taken,
 
-  // MACRO READ WORDS
-  // The word that each copy's read of a macro returns (see MACROS below).
+  // CONTEXT READ WORDS
+  // The word that each copy's read of a context register file returns
+  // (see MACROS below).
   input logic [63:0]  ctx_lo_word [2],
-  input logic [63:0]  ctx_hi_word [2],
-  input logic [63:0]  step_word [2]
+  input logic [63:0]  ctx_hi_word [2]
 );
 
   // OUTPUTS OF BOTH COPIES
-  // Index 0 is the RTL, index 1 the mutant.
+  // Index 0 is the RTL, index 1 the copy with the mutant.
   logic         head_take [2];
   logic         ctx_read_enable [2];
   logic [6:0]   ctx_read_address [2];
@@ -104,7 +106,11 @@ module slice_ctx_pipe_miter
     .reply_taken
   );
 
+`ifdef MUTATE_PIPE
   slice_ctx_pipe_mutant mutant (
+`else
+  slice_ctx_pipe mutant (
+`endif
     .clk, .rst_n, .scan_en, .enable, .head_valid, .head_data,
     .head_take            (head_take[1]),
     .internal_valid, .internal_op, .internal_refusals,
@@ -152,16 +158,15 @@ module slice_ctx_pipe_miter
   // table on an enable without a write. The arrays' contents are left
   // free, which covers every content the block can give them. Both copies
   // write the same words (asserted below), so their arrays are one: where
-  // the mutant reads the address that the RTL reads in the same cycle, it
+  // the copy reads the address that the RTL reads in the same cycle, it
   // gets the RTL's word, and any other read gets a free word of its own.
+  // The step table is each copy's wrapper, in the functional mode, around
+  // the stand-in for the RAM.
   logic [63:0] lo_read [2];
   logic [63:0] hi_read [2];
-  logic [63:0] step_read [2];
   logic        ctx_same;
-  logic        step_same;
 
   assign ctx_same = ctx_read_enable[0] && ctx_read_address[0] == ctx_read_address[1];
-  assign step_same = step_enable[0] && !step_write[0] && step_address[0] == step_address[1];
 
   always_ff @(posedge clk) begin
     if (ctx_read_enable[0]) begin
@@ -172,18 +177,67 @@ module slice_ctx_pipe_miter
       lo_read[1] <= ctx_same ? ctx_lo_word[0] : ctx_lo_word[1];
       hi_read[1] <= ctx_same ? ctx_hi_word[0] : ctx_hi_word[1];
     end
-    if (step_enable[0] && !step_write[0]) begin
-      step_read[0] <= step_word[0];
-    end
-    if (step_enable[1] && !step_write[1]) begin
-      step_read[1] <= step_same ? step_word[0] : step_word[1];
-    end
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_copy
     assign ctx_lo_read_data[k] = lo_read[k];
     assign ctx_hi_read_data[k] = hi_read[k];
-    assign step_read_data[k] = step_read[k];
+  end
+
+  cpe_ram_256x64 rtl_step (
+    .clk, .scan_en,
+    .scan_mode    (1'b0),
+    .bist_sel     (1'b0),
+    .en           (step_enable[0]),
+    .wr           (step_write[0]),
+    .addr         (step_address[0]),
+    .wr_data      (step_write_data[0]),
+    .rd_data      (step_read_data[0]),
+    .bist_en      (1'b0),
+    .bist_wr      (1'b0),
+    .bist_addr    (8'd0),
+    .bist_wr_data (64'd0)
+  );
+
+`ifdef MUTATE_RAM
+  cpe_ram_256x64_mutant mutant_step (
+`else
+  cpe_ram_256x64 mutant_step (
+`endif
+    .clk, .scan_en,
+    .scan_mode    (1'b0),
+    .bist_sel     (1'b0),
+    .en           (step_enable[1]),
+    .wr           (step_write[1]),
+    .addr         (step_address[1]),
+    .wr_data      (step_write_data[1]),
+    .rd_data      (step_read_data[1]),
+    .bist_en      (1'b0),
+    .bist_wr      (1'b0),
+    .bist_addr    (8'd0),
+    .bist_wr_data (64'd0)
+  );
+
+  // At the RAM's pins of each copy.
+  logic       step_ce [2];
+  logic       step_we [2];
+  logic [7:0] step_pin_address [2];
+  logic [63:0] step_pin_data [2];
+
+  assign step_ce[0] = rtl_step.u_macro.ce_in;
+  assign step_we[0] = rtl_step.u_macro.we_in;
+  assign step_pin_address[0] = rtl_step.u_macro.addr_in;
+  assign step_pin_data[0] = rtl_step.u_macro.wd_in;
+  assign step_ce[1] = mutant_step.u_macro.ce_in;
+  assign step_we[1] = mutant_step.u_macro.we_in;
+  assign step_pin_address[1] = mutant_step.u_macro.addr_in;
+  assign step_pin_data[1] = mutant_step.u_macro.wd_in;
+
+  always_comb begin
+    if (step_ce[0] && !step_we[0] && step_ce[1] && !step_we[1]
+        && step_pin_address[0] == step_pin_address[1]) begin
+      assume (rtl_step.u_macro.word == mutant_step.u_macro.word);
+    end
   end
 
   // RESET
@@ -196,7 +250,9 @@ module slice_ctx_pipe_miter
   // SAME POWER-UP STATE
   always_comb begin
     if (!reset_done) begin
-      assume ({lo_read[0], hi_read[0], step_read[0]} == {lo_read[1], hi_read[1], step_read[1]});
+      assume ({lo_read[0], hi_read[0]} == {lo_read[1], hi_read[1]});
+      assume ({rtl_step.u_macro.rd_out, rtl_step.bypass, rtl_step.u_bypass_gate.u_icg.enable_latch}
+              == {mutant_step.u_macro.rd_out, mutant_step.bypass, mutant_step.u_bypass_gate.u_icg.enable_latch});
       assume ({rtl.p1_arrival, rtl.p1_completion, rtl.p1_start, rtl.p1_internal,
                rtl.p1_config_write, rtl.p1_config_read, rtl.p1_ahead_one, rtl.p1_ahead_two,
                rtl.p1_ahead_three, rtl.p1_event, rtl.p1_op, rtl.p1_refusals}
@@ -238,7 +294,8 @@ module slice_ctx_pipe_miter
   // EQUAL OUTPUTS
   // A value output is compared in the cycles in which its valid or enable
   // says that it is read. The context read enable is the one output that
-  // may differ: every read of the RTL is also made by the mutant.
+  // may differ: every read of the RTL is also made by the copy. The RAM's
+  // pins write the same words in both copies.
   always_comb begin
     same_head_take: assert (head_take[0] == head_take[1]);
     rtl_read_made: assert (!ctx_read_enable[0] || (ctx_read_enable[1] && ctx_same));
@@ -246,6 +303,11 @@ module slice_ctx_pipe_miter
     if (ctx_lo_write_enable[0]) begin
       same_ctx_lo_write: assert ({ctx_lo_write_address[0], ctx_lo_write_data[0]}
                                  == {ctx_lo_write_address[1], ctx_lo_write_data[1]});
+    end
+    same_step_macro_write: assert ((step_ce[0] && step_we[0]) == (step_ce[1] && step_we[1]));
+    if (step_ce[0] && step_we[0]) begin
+      same_step_macro_word: assert ({step_pin_address[0], step_pin_data[0]}
+                                    == {step_pin_address[1], step_pin_data[1]});
     end
     same_step_enable: assert (step_enable[0] == step_enable[1]);
     same_step_write: assert (step_write[0] == step_write[1]);
@@ -326,7 +388,7 @@ module slice_ctx_pipe_miter
                                == {mutant.p2_ahead_one, mutant.p2_context, mutant.p2_high});
     end
     if (p2_step_read) begin
-      same_p2_step_read: assert (step_read[0] == step_read[1]);
+      same_p2_step_read: assert (rtl_step.u_macro.rd_out == mutant_step.u_macro.rd_out);
     end
     same_write_valid: assert (rtl.write_valid == mutant.write_valid);
     same_write_op: assert (rtl.write_op == mutant.write_op);
