@@ -1203,6 +1203,12 @@ Changes after freeze:
        reset before the pool
      - the assertions start only after a reset longer than the staging
        (more than eight cycles); both netlists unchanged
+   * - (this change)
+     - the formal proof of the admission unit's mutants (Formal proofs,
+       section Surviving mutants) assumed its grant condition in reset
+       cycles, where the unit's assertion was off and no run checked it
+     - the grant assertion of the admission unit runs in reset cycles too;
+       both netlists unchanged
 
 The outline that the 54% starting utilization fixes at freeze, with the scan
 flops counted at their own area (run record R9):

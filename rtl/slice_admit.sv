@@ -450,7 +450,10 @@ module slice_admit
     if (reset_cycles >= 8) reset_seen <= 1'b1;
   end
 
-  a_grant_requested : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  // The grant check runs in reset cycles too: the slice clears its grant
+  // register with this unit's reset, so the first reset cycle holds the
+  // grant registered before it, and the later ones hold none.
+  a_grant_requested : assert property (@(posedge clk) disable iff (!reset_seen)
     grant_valid |-> entry_state[grant_tag] == ENTRY_REQUESTED);
   a_push_has_entry : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     push_valid |-> free_total != 4'd0);
