@@ -1203,7 +1203,7 @@ Changes after freeze:
        reset before the pool
      - the assertions start only after a reset longer than the staging
        (more than eight cycles); both netlists unchanged
-   * - (this change)
+   * - 95b85a8
      - the formal proof of the admission unit's mutants (Formal proofs,
        section Surviving mutants) assumed its grant condition in reset
        cycles, where the unit's assertion was off and no run checked it
