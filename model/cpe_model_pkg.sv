@@ -170,6 +170,7 @@ package cpe_model_pkg;
   // CONFIGURATION VALUE WITH HISTORY
   // A floor or watermark write takes effect at a decision somewhere between
   // its entry and its reply, so the old value stays possible until then.
+  // Every old value is kept, since a step's decision window has no bound.
   class cpe_setting;
     int value;
     int pending;
@@ -200,10 +201,6 @@ package cpe_model_pkg;
       if (accepted && has_pending && pending != value) begin
         old_value.push_back(value);
         old_until.push_back(cycle);
-        if (old_value.size() > 8) begin
-          void'(old_value.pop_front());
-          void'(old_until.pop_front());
-        end
         value = pending;
         peak = max_int(peak, value);
       end
