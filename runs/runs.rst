@@ -384,3 +384,43 @@ area for a synthesis run.
      - 0
      - 8,992.4
      - ``r16_flow_library.rst``
+   * - R20
+     - ``cpe_slice``
+     - release build from a clean clone, sign-off PASS
+     - 147.0
+     - 0
+     - 9.7
+     - 0 (0)
+     - 0
+     - 2,503.5
+     - ``r20_release_and_proofs.rst``
+   * - R20
+     - ``tinos_cpe``
+     - release build from a clean clone, sign-off OPEN on the two 'tool:' rows
+     - 113.1
+     - 0
+     - 7.6
+     - 0 (7)
+     - 0
+     - 8,992.4
+     - ``r20_release_and_proofs.rst``
+   * - R21
+     - ``cpe_slice``
+     - sign-off with every survivor proved, PASS
+     - 147.0
+     - 0
+     - 9.7
+     - 0 (0)
+     - 0
+     - 2,503.5
+     - ``r20_release_and_proofs.rst``
+   * - R21
+     - ``tinos_cpe``
+     - sign-off with every survivor proved, OPEN on the two 'tool:' rows
+     - 113.1
+     - 0
+     - 7.6
+     - 0 (7)
+     - 0
+     - 8,992.4
+     - ``r20_release_and_proofs.rst``
