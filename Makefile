@@ -196,7 +196,7 @@ bench-fourstate:
 	@status=0; for run in $(BENCH_RUNS); do tb/run.sh $$run fourstate || status=1; done; exit $$status
 
 xcheck:
-	scripts/xcheck.sh
+	scripts/xcheck.sh $(XCHECK_PATCH)
 
 # FORMAL PROOF
 # The send bound of the ingress lanes, proved from reset. PROVE_PATCH may

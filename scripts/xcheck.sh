@@ -12,11 +12,11 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # SIMULATOR
-# The command takes the file list as its last argument. It comes from the
-# environment, else from the tool include.
-simulator=${FOUR_STATE_SIM:-$(sed -n 's/^FOUR_STATE_SIM *[?:]*= *//p' tools/tools.mk)}
+# The command takes the file list as its last argument. The make include
+# names it, and make xcheck passes it on.
+simulator=${FOUR_STATE_SIM:-}
 if [ -z "$simulator" ]; then
-  echo "xcheck: FOUR_STATE_SIM is neither set nor defined in tools/tools.mk" >&2
+  echo "xcheck: FOUR_STATE_SIM is not set; run make xcheck, whose include names the simulator" >&2
   exit 1
 fi
 
