@@ -108,3 +108,25 @@ reason = "scan flops are swapped in and the chains stitched during placement"
 
 [power]
 workload = "test=workload"
+
+# FAULTS
+# The project's own checks, each on the bad input of tests/cases that it
+# must reject. A fault with a build line adds a case to the list that the
+# check reads; one with a patch changes the RTL of the copy.
+[[fault]]
+name = "lane_room_no_reset"
+patch = "tests/cases/xcheck/lane_room_no_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "lane_sends_three"
+patch = "tests/cases/ingress_proof/lane_sends_three.patch"
+command = "make prove"
+says = "prove failed"
+
+[[fault]]
+name = "engine_write_as_read"
+build = "cp tests/cases/mutant_proof/engine_write_as_read.patch formal/mutants/cpe_mbist_engine/"
+command = "make prove-mutants"
+says = "cpe_mbist_engine/engine_write_as_read not proved"
