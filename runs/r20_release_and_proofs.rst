@@ -151,6 +151,47 @@ The survivors are the same five as in R15 to R19 (slice 14 and 25, top 15,
 passed in 8 min 51 s, with the five mutant proofs and the release
 sign-off running beside it.
 
+DRC windows
+-----------
+
+Beside R21, more draws of the sign-off command's DRC windows ran on the
+same layouts (``--only drc --seed N``), each passing 3 of 3 items. With the
+default draw of R21 and the draws of seeds 11 and 13 from R16, on the same
+layouts, ``scripts/drc_windows.py`` counted the distinct windows that they
+checked together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draws
+     - windows a draw
+     - distinct windows checked
+   * - ``tinos_cpe``
+     - default, seeds 7, 11, 13, 17, 19, 23, 29, 31, 37, 41
+     - 100 of 500
+     - 270
+   * - ``cpe_slice``
+     - default, seeds 7, 11, 13, 17, 19, 23, 29, 31
+     - 36 of 80
+     - 76
+
+In the order above, the top's draws added 100, 54, 34, 20, 13, 12, 12, 7,
+5, 6 and 7 new windows, so the draws come from a part of the die and more
+of them add little. A top draw took 644 to 808 s, two at a time with seven
+cores each, and a slice draw 110 to 121 s.
+
+Faults
+------
+
+The top's configuration lists three bad inputs of ``tests/cases`` as faults
+(commit e4824bb). Run alone (``--only faults``), the check passed its three
+items in 169 s::
+
+   lane_room_no_reset     the command exited with 2 and printed 'XCHECK FAIL'
+   lane_sends_three       the command exited with 2 and printed 'prove failed'
+   engine_write_as_read   the command exited with 2 and printed 'cpe_mbist_engine/engine_write_as_read not proved'
+
 Not checked
 -----------
 
