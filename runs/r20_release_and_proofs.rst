@@ -1,5 +1,5 @@
-R20 and R21: a release build from a clean clone, and proofs of every survivor
-=============================================================================
+R20 to R22: a release build from a clean clone, and proofs of every survivor
+============================================================================
 
 R20: release build
 ------------------
@@ -191,6 +191,22 @@ items in 169 s::
    lane_room_no_reset     the command exited with 2 and printed 'XCHECK FAIL'
    lane_sends_three       the command exited with 2 and printed 'prove failed'
    engine_write_as_read   the command exited with 2 and printed 'cpe_mbist_engine/engine_write_as_read not proved'
+
+R22: sign-off with the faults
+-----------------------------
+
+Both levels were judged in full again at e4824bb, after the faults joined
+the top's configuration and the four-state case moved to its make target.
+The slice passed (SIGNOFF PASS, 28 checks, 5 min 46 s). The top passed 29
+checks, the faults among them (3 of 3 items, 134 s), and stayed open on
+power and IR alone (19 min 40 s)::
+
+   PASS  faults       3 of 3 items passed, 134 s
+   SIGNOFF OPEN tinos_cpe (not signed off): 29 passed; open: power, ir; not applicable: frozen, antenna, rebuilt
+
+Every figure, mutant count and survivor equals R21's. The slice also
+passed a run with the release bars (``--release``) at df6e875, in 4 min
+59 s, with the same figures.
 
 Not checked
 -----------

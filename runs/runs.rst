@@ -424,3 +424,23 @@ area for a synthesis run.
      - 0
      - 8,992.4
      - ``r20_release_and_proofs.rst``
+   * - R22
+     - ``cpe_slice``
+     - sign-off with the faults listed at the top, PASS
+     - 147.0
+     - 0
+     - 9.7
+     - 0 (0)
+     - 0
+     - 2,503.5
+     - ``r20_release_and_proofs.rst``
+   * - R22
+     - ``tinos_cpe``
+     - sign-off with three faults, OPEN on the two 'tool:' rows
+     - 113.1
+     - 0
+     - 7.6
+     - 0 (7)
+     - 0
+     - 8,992.4
+     - ``r20_release_and_proofs.rst``
