@@ -208,6 +208,11 @@ Every figure, mutant count and survivor equals R21's. The slice also
 passed a run with the release bars (``--release``) at df6e875, in 4 min
 59 s, with the same figures.
 
+Beside R22, four more DRC draws of the slice (seeds 37, 41, 43 and 47)
+passed, 202 to 318 s each with six cores while CI ran. Thirteen draws of the
+slice have now checked 77 of its 80 windows; the four new ones added one.
+CI from a clean clone at aee505a passed in 6 min 43 s.
+
 Not checked
 -----------
 
