@@ -133,13 +133,18 @@ ir: $(BUILD)/cpe_slice/ir.stamp $(BUILD)/tinos_cpe/ir.stamp
 # GDS, LEF, netlist, and a Liberty view and a SPEF file for each corner, with
 # the constraints of every mode, under build/handoff/LEVEL.
 define handoff_views
-$(BUILD)/handoff/$(1)/.done: $(BUILD)/$(1)/12_finish.stamp $(BUILD)/$(1)/views.stamp $(call MODE_SDCS,$(1)) $(CONSTRAINT_FILES)
+$(BUILD)/handoff/$(1)/.done: $(BUILD)/$(1)/12_finish.stamp $(BUILD)/$(1)/views.stamp $(call MODE_SDCS,$(1)) $(CONSTRAINT_FILES) \
+		flow/lib/handoff_sdc.tcl flow/lib/handoff_constraints.tcl
 	@rm -rf $(BUILD)/handoff/$(1) && mkdir -p $(BUILD)/handoff/$(1)/constraints
 	cp $(BUILD)/$(1)/final.gds $(BUILD)/handoff/$(1)/$(1).gds
 	cp $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/handoff/$(1)/$(1).lef
 	cp $(BUILD)/$(1)/final.v $(BUILD)/handoff/$(1)/$(1).v
 	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/abstract/$(1)_$(corner).lib $(BUILD)/$(1)/abstract/$(1)_$(corner).spef $(BUILD)/handoff/$(1)/;)
-	cp $(call MODE_SDCS,$(1)) $(CONSTRAINT_FILES) $(BUILD)/handoff/$(1)/constraints/
+	cp $(call MODE_SDCS,$(1)) constraints/cpe_common.tcl constraints/$(1).tcl $(BUILD)/handoff/$(1)/constraints/
+	$(foreach mode,func shift mbist,LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MODE=$(mode) CORNER=SS \
+	  $(call layout,flow/lib/handoff_sdc.tcl) > $(BUILD)/$(1)/logs/handoff_sdc_$(mode).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/handoff_sdc_$(mode).log; exit 1; };)
+	tclsh flow/lib/handoff_constraints.tcl $(1) $(BUILD)/$(1) $(BUILD)/handoff/$(1)/constraints
 	@touch $$@
 
 $(BUILD)/$(1)/views.stamp: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views_$(corner).stamp)

@@ -34,8 +34,8 @@ byte for byte (run R20).
    * - ``*/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - extracted parasitics of each level at each corner
    * - ``*/constraints/``
-     - the SDC of each mode (``func``, ``shift``, ``mbist``) with the two
-       Tcl files that it sources
+     - the SDC of each mode (``func``, ``shift``, ``mbist``) with the Tcl
+       files that it sources, which need no other installation
    * - ``scan_chains.tsv``
      - the scan chains: each chain's pins and its flops in shift order
 
@@ -124,13 +124,16 @@ test controller is far away. The SDC of each mode holds these as
 ``set_input_delay`` and ``set_output_delay`` on the block's ports, with a
 ``BUFx2_ASAP7_75t_L`` driving each input and 5 fF on each output.
 
-The SDC takes the mean arrival from a helper of the sign-off command
-(``at_mean_arrival``, sourced from the command's installation), which gives
-``-clock clk`` before the clock tree and adds a reference pin after it, so
-that the arrival is right at every corner. Where that command is not
-installed, the helper must be replaced, for instance by ``-clock clk`` with
-the insertion delays above added to each port delay at its corner. The
-hand-off does not yet hold an SDC without the helper.
+The project's SDC takes that reference from a helper of the sign-off
+command (``at_mean_arrival``), which gives ``-clock clk`` with the register
+clock pin whose arrival is nearest the mean as ``-reference_pin``. The
+hand-off constraints stand without the command: ``make handoff`` finds, on
+the routed level at SS, the pin that the helper picks in each mode, writes
+it into ``constraints/mean_arrival.tcl``, and points the hand-off copy of
+the level's constraint file at that file. Timed at SS on the routed
+database, both levels in ``func`` and the top in ``shift`` and ``mbist``
+gave the same worst setup and hold slack with the hand-off constraints as
+with the project's.
 
 Resets
 ------

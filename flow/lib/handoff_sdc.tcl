@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# The mode SDCs count the port delays from the register clock pin whose
+# clock arrival is nearest the mean, which a helper of the sign-off command
+# picks. The hand-off SDC must stand without that command, so this session
+# reads the routed level at one corner with one mode's constraints, as the
+# views are read, and writes the pin that the helper picked, as write_sdc
+# names it.
+set mode $::env(MODE)
+read_db $build_dir/final.odb
+read_spef $build_dir/abstract/${design}_$::env(CORNER).spef
+set ::clock_tree_built 1
+read_sdc constraints/$design.$mode.sdc
+set_propagated_clock [all_clocks]
+
+set file $build_dir/abstract/reference_$mode.sdc
+write_sdc $file
+set stream [open $file]
+set text [read $stream]
+close $stream
+file delete $file
+if {![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> pin]
+    && ![regexp -- {-reference_pin \[get_pins (\S+)\]} $text -> pin]} {
+  error "the port delays of mode $mode have no reference pin"
+}
+set stream [open $build_dir/abstract/reference_$mode.txt w]
+puts $stream $pin
+close $stream
+puts "mode $mode: port delays count from $pin"
