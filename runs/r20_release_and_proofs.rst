@@ -213,6 +213,32 @@ passed, 202 to 318 s each with six cores while CI ran. Thirteen draws of the
 slice have now checked 77 of its 80 windows; the four new ones added one.
 CI from a clean clone at aee505a passed in 6 min 43 s.
 
+Hand-off constraints
+--------------------
+
+From commit c5b1163 the hand-off constraints stand without the sign-off
+command (integration notes, section Port timing). Timed at SS on the routed
+databases, in a session of the layout tool, they gave the same figures as
+the project's constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - worst setup / hold slack (ps), both constraint sets
+   * - ``cpe_slice``, func
+     - 145.1 / 21.8
+   * - ``tinos_cpe``, func
+     - 116.6 / 22.1
+   * - ``tinos_cpe``, shift
+     - 1,118.2 / 22.1
+   * - ``tinos_cpe``, mbist
+     - 116.6 / 22.1
+
+These are one-corner figures; sign-off's, over both corners, stand above.
+Two hand-off runs from an empty folder gave identical files. CI from a clean
+clone at 6eb5c1b passed in 6 min 23 s.
+
 Not checked
 -----------
 
