@@ -35,7 +35,7 @@ byte for byte (run R20).
      - extracted parasitics of each level at each corner
    * - ``*/constraints/``
      - the SDC of each mode (``func``, ``shift``, ``mbist``) with the Tcl
-       files that it sources, which need no other installation
+       files that it sources, all in this folder
    * - ``scan_chains.tsv``
      - the scan chains: each chain's pins and its flops in shift order
 
