@@ -1,4 +1,4 @@
-R20 to R22: a release build from a clean clone, and proofs of every survivor
+R20 to R23: a release build from a clean clone, and proofs of every survivor
 ============================================================================
 
 R20: release build
@@ -212,6 +212,15 @@ Beside R22, four more DRC draws of the slice (seeds 37, 41, 43 and 47)
 passed, 202 to 318 s each with six cores while CI ran. Thirteen draws of the
 slice have now checked 77 of its 80 windows; the four new ones added one.
 CI from a clean clone at aee505a passed in 6 min 43 s.
+
+R23: sign-off at 9ba197e
+------------------------
+
+After the integration notes, the hand-off constraints and the records,
+both levels were judged in full once more at 9ba197e, with the same
+verdicts and figures as R22: the slice SIGNOFF PASS (6 min 18 s), the top
+29 checks passed, the faults among them, and open on power and IR alone
+(21 min 43 s).
 
 Hand-off constraints
 --------------------

@@ -444,3 +444,23 @@ area for a synthesis run.
      - 0
      - 8,992.4
      - ``r20_release_and_proofs.rst``
+   * - R23
+     - ``cpe_slice``
+     - sign-off at the last commit, PASS
+     - 147.0
+     - 0
+     - 9.7
+     - 0 (0)
+     - 0
+     - 2,503.5
+     - ``r20_release_and_proofs.rst``
+   * - R23
+     - ``tinos_cpe``
+     - sign-off at the last commit, OPEN on the two 'tool:' rows
+     - 113.1
+     - 0
+     - 7.6
+     - 0 (7)
+     - 0
+     - 8,992.4
+     - ``r20_release_and_proofs.rst``
