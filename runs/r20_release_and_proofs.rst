@@ -246,7 +246,8 @@ the project's constraints:
 
 These are one-corner figures; sign-off's, over both corners, stand above.
 Two hand-off runs from an empty folder gave identical files. CI from a clean
-clone at 6eb5c1b passed in 6 min 23 s.
+clone at 6eb5c1b passed in 6 min 23 s, and at a46b3f7, after the R23
+record, in 6 min 8 s.
 
 Not checked
 -----------
