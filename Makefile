@@ -141,7 +141,7 @@ $(BUILD)/handoff/$(1)/.done: $(BUILD)/$(1)/12_finish.stamp $(BUILD)/$(1)/views.s
 	cp $(BUILD)/$(1)/final.v $(BUILD)/handoff/$(1)/$(1).v
 	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/abstract/$(1)_$(corner).lib $(BUILD)/$(1)/abstract/$(1)_$(corner).spef $(BUILD)/handoff/$(1)/;)
 	cp $(call MODE_SDCS,$(1)) constraints/cpe_common.tcl constraints/$(1).tcl $(BUILD)/handoff/$(1)/constraints/
-	$(foreach mode,func shift mbist,LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MODE=$(mode) CORNER=SS \
+	$(foreach mode,$(patsubst constraints/$(1).%.sdc,%,$(call MODE_SDCS,$(1))),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MODE=$(mode) CORNER=SS \
 	  $(call layout,flow/lib/handoff_sdc.tcl) > $(BUILD)/$(1)/logs/handoff_sdc_$(mode).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/handoff_sdc_$(mode).log; exit 1; };)
 	tclsh flow/lib/handoff_constraints.tcl $(1) $(BUILD)/$(1) $(BUILD)/handoff/$(1)/constraints

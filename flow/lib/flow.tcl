@@ -97,19 +97,27 @@ proc propagate_clocks {} {
 # repair must not resize that register either, or the reference is lost
 # the same way.
 proc keep_port_reference {} {
-  global modes build_dir
-  set file $build_dir/port_reference.sdc
-  write_sdc -mode [lindex $modes 0] $file
+  global modes
+  set pin [port_reference_pin [lindex $modes 0] -mode [lindex $modes 0]]
+  set_dont_touch [get_cells -of_objects [get_pins $pin]]
+  puts "port delays count from $pin"
+}
+
+# The reference pin of a mode's port delays, as write_sdc names it. The
+# arguments after the mode go to write_sdc.
+proc port_reference_pin {mode args} {
+  global build_dir
+  set file $build_dir/port_reference_$mode.sdc
+  write_sdc {*}$args $file
   set stream [open $file]
   set text [read $stream]
   close $stream
   file delete $file
   if {![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> pin]
       && ![regexp -- {-reference_pin \[get_pins (\S+)\]} $text -> pin]} {
-    error "the port delays of mode [lindex $modes 0] have no reference pin behind the tree"
+    error "the port delays of mode $mode have no reference pin behind the tree"
   }
-  set_dont_touch [get_cells -of_objects [get_pins $pin]]
-  puts "port delays count from $pin"
+  return $pin
 }
 
 # The layout tool's own settings for a session come from a hook.

@@ -6,8 +6,10 @@
 # points the level's constraint file at it.
 lassign $argv level build_dir out_dir
 
+# The modes are those whose SDC the hand-off holds.
 set pins {}
-foreach mode {func shift mbist} {
+foreach sdc [lsort [glob $out_dir/$level.*.sdc]] {
+  set mode [lindex [split [file tail $sdc] .] 1]
   set path $build_dir/abstract/reference_$mode.txt
   set stream [open $path]
   set pin [string trim [read $stream]]

@@ -10,19 +10,10 @@ set mode $::env(MODE)
 read_db $build_dir/final.odb
 read_spef $build_dir/abstract/${design}_$::env(CORNER).spef
 set ::clock_tree_built 1
-read_sdc constraints/$design.$mode.sdc
+read_sdc [mode_sdc $mode]
 set_propagated_clock [all_clocks]
 
-set file $build_dir/abstract/reference_$mode.sdc
-write_sdc $file
-set stream [open $file]
-set text [read $stream]
-close $stream
-file delete $file
-if {![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> pin]
-    && ![regexp -- {-reference_pin \[get_pins (\S+)\]} $text -> pin]} {
-  error "the port delays of mode $mode have no reference pin"
-}
+set pin [port_reference_pin $mode]
 set stream [open $build_dir/abstract/reference_$mode.txt w]
 puts $stream $pin
 close $stream
