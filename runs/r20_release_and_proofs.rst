@@ -249,6 +249,12 @@ Two hand-off runs from an empty folder gave identical files. CI from a clean
 clone at 6eb5c1b passed in 6 min 23 s, and at a46b3f7, after the R23
 record, in 6 min 8 s.
 
+Commit 2e3965c moved the reference-pin lookup of the flow into one
+procedure that the hand-off also calls. Both levels were built again from
+the floorplan: their ``final.odb`` and ``final.def`` are byte for byte
+those of R20's clean clone, so R23's verdicts stand for it. CI from a clean
+clone at 2e3965c passed in 6 min 16 s.
+
 Not checked
 -----------
 
