@@ -78,6 +78,11 @@ of 21.6 um, over the full height of the block. The supply is 0.7 V.
    * - power of one slice with the workload's activity
      - 25.5 mW
      - slice sign-off (R22)
+   * - power of the top's own cells with the workload's activity
+     - 39.4 mW, of which 28.3 mW in its six register files; 141.6 mW with
+       four slices at 25.5 mW
+     - instance table of the sign-off command's stopped power check of the
+       top (R24), not a signed-off figure
    * - static drop, top level
      - 1.35% on ``VDD``, 1.23% on ``VSS``
      - IR budget run (R16)

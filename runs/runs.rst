@@ -464,3 +464,23 @@ area for a synthesis run.
      - 0
      - 8,992.4
      - ``r20_release_and_proofs.rst``
+   * - R24
+     - ``tinos_cpe``
+     - power and IR alone (OPEN on the two 'tool:' rows), 20 more DRC draws
+     -
+     -
+     -
+     -
+     - 0
+     - 8,992.4
+     - ``r24_power_retry_and_drc_draws.rst``
+   * - R24
+     - ``cpe_slice``
+     - 6 more DRC draws
+     -
+     -
+     -
+     -
+     - 0
+     - 2,503.5
+     - ``r24_power_retry_and_drc_draws.rst``
