@@ -1,5 +1,5 @@
-R24: the top's power and IR tried again, and more DRC draws
-===========================================================
+R24 and R25: the top's power and IR tried again, more DRC draws, sign-off
+=========================================================================
 
 Commit a1c6570, on the layout of R20 to R23 (the build folder was not
 rebuilt; its ``final.odb`` is byte for byte R20's).
@@ -79,6 +79,21 @@ The top's twenty new draws added 8, 9, 6, 4, 6, 7, 5, 2, 2, 4, 1, 5, 5, 5,
 weights some windows far below others, and the remaining 147 would need
 many more draws. The six new slice draws added none; three of its 80
 windows have not been checked by any of its 19 draws.
+
+R25: sign-off at 0f3a323
+------------------------
+
+After the R24 record, both levels were judged in full at 0f3a323, after CI
+from a clean clone at the same commit had passed in 7 min 49 s. The
+verdicts and figures equal R23's::
+
+   SIGNOFF PASS cpe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN tinos_cpe (not signed off): 29 passed; open: power, ir; not applicable: frozen, antenna, rebuilt
+
+The slice took 7 min 47 s (setup +147.0 ps, hold +9.7 ps, 25.5 mW, drop
+0.44%), the top 22 min 16 s (setup +113.1 ps, hold +7.6 ps). The mutant
+draws and their five survivors (slice 14 and 25, top 15, 20 and 109) are
+R15's. The top's default DRC draw passed 3 of 3 items in 1,047 s.
 
 Not checked
 -----------

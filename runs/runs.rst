@@ -484,3 +484,23 @@ area for a synthesis run.
      - 0
      - 2,503.5
      - ``r24_power_retry_and_drc_draws.rst``
+   * - R25
+     - ``cpe_slice``
+     - sign-off at the last commit, PASS
+     - 147.0
+     - 0
+     - 9.7
+     - 0 (0)
+     - 0
+     - 2,503.5
+     - ``r24_power_retry_and_drc_draws.rst``
+   * - R25
+     - ``tinos_cpe``
+     - sign-off at the last commit, OPEN on the two 'tool:' rows
+     - 113.1
+     - 0
+     - 7.6
+     - 0 (7)
+     - 0
+     - 8,992.4
+     - ``r24_power_retry_and_drc_draws.rst``
