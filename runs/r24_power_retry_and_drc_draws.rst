@@ -95,6 +95,8 @@ The slice took 7 min 47 s (setup +147.0 ps, hold +9.7 ps, 25.5 mW, drop
 draws and their five survivors (slice 14 and 25, top 15, 20 and 109) are
 R15's. The top's default DRC draw passed 3 of 3 items in 1,047 s.
 
+CI from a clean clone at b29260d, which records R25, passed in 6 min 8 s.
+
 Not checked
 -----------
 
