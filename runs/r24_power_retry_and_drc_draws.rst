@@ -32,8 +32,8 @@ instance table. Summed, the table gives for the top's own cells:
    * - the four slices
      - 0 (a hardened block has no power in its timing view)
 
-The two earlier runs of these checks alone on this layout left tables with
-the same sum. With the slice's signed-off 25.5 mW four times, the block
+The two earlier runs of these checks alone whose folders were still on the
+machine left tables with the same sum. With the slice's signed-off 25.5 mW four times, the block
 comes to 141.6 mW; this is not a signed-off figure, and the IR budget run
 (163.7 mW vectorless) still stands in. The rows now say where the check
 stops; they stay open.
