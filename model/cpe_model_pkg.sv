@@ -232,6 +232,15 @@ package cpe_model_pkg;
     function bit settled();
       return !has_pending;
     endfunction
+
+    function int old_since(longint cycle);
+      int count;
+      count = 0;
+      foreach (old_until[i])
+        if (old_until[i] >= cycle)
+          count++;
+      return count;
+    endfunction
   endclass
 
   // ONE GRANT OF STAGING BUFFERS
@@ -355,6 +364,7 @@ package cpe_model_pkg;
     int dropped_high;
     int shared_low_total;
     int held_total;
+    int longest_history;                   // most old values of one setting in a grant check
 
     // replies
     cpe_queue #(cpe_request) expected[SLICES + 1];
@@ -372,6 +382,7 @@ package cpe_model_pkg;
       foreach (step_known[s, i])
         step_known[s][i] = 0;
       cycle = 0;
+      longest_history = 0;
       scan_mode = 0;
       foreach (step_bypass_known[s])
         step_bypass_known[s] = 0;
@@ -790,6 +801,7 @@ package cpe_model_pkg;
       pending_requests[comm]--;
       floor_low = floor[comm].low_since(ready_cycle);
       floor_high = floor[comm].high_since(ready_cycle);
+      longest_history = max_int(longest_history, floor[comm].old_since(ready_cycle));
       held_bounds(comm, ready_cycle, held_low, held_high);
       grant.floor_low = floor_part(grant.count, floor_low, held_high);
       grant.floor_high = floor_part(grant.count, floor_high, held_low);
@@ -806,6 +818,7 @@ package cpe_model_pkg;
       // shared handles counted here, and it came after this step was ready.
       if (shared_low == 0)
         return;
+      longest_history = max_int(longest_history, watermark.old_since(ready_cycle));
       live_high = HANDLES - ready_dropped - RESERVE;
       bound = min_int(watermark.high_since(ready_cycle), max_int(0, live_high - floor_sum_low(ready_cycle)));
       if (shared_low_total > bound)

@@ -20,6 +20,7 @@ package cpe_bench_pkg;
   localparam int SINGLE_RELEASE_CYCLES = 40;  // one single-buffer step freed and replaced
   localparam int URGENT_CYCLES = 200;      // four refusals of one step among eight entries
   localparam int REENTRY_GAP = 10;         // between words while deferred steps re-enter one at a time
+  localparam int HISTORY_MINIMUM = 9;      // old values of one setting in one grant check
 
   // Entries that every slice gets in the directed runs
   localparam int ONE_STEP = 200;           // entries 200 to 204: count 0 to 4, wait 0, last
@@ -1424,6 +1425,7 @@ package cpe_bench_pkg;
       int pair_op;
       int urgent_op;
       int single_op;
+      int waiting_floor[9] = '{6, 4, 2, 0, 1, 3, 5, 7, 8};
       bit [63:0] data;
       cpe_request ledger_before[32];
       cpe_request ledger_after[32];
@@ -1479,6 +1481,29 @@ package cpe_bench_pkg;
       last_op = start_held(0, ONE_STEP + 1);
       expect_waiting(0, last_op, 300, "request beyond the floor with the shared part full");
       settle_pool();
+
+      // Floors of 8 or less give the step no floor part while communicator 0
+      // holds 8 floor handles. Its grant check then takes ten old floors.
+      note("nine floor writes while a step of communicator 0 waits, then a tenth that grants it");
+      foreach (waiting_floor[i]) begin
+        write_expect(FLOOR_BASE + 0, waiting_floor[i], DONE);
+        expect_waiting(0, last_op, 30, $sformatf("request beyond a floor of %0d with the shared part full",
+                                                 waiting_floor[i]));
+      end
+      write_expect(FLOOR_BASE + 0, 9, DONE);
+      wait_issued(0, last_op, FLOOR_GRANT_LIMIT, "request within a floor raised to 9");
+      note($sformatf("a grant check took %0d old values of one setting, the most so far",
+                     model.longest_history));
+      if (model.longest_history < HISTORY_MINIMUM)
+        bench_fail($sformatf("no grant check took more than %0d old values of one setting, expected at least %0d",
+                             model.longest_history, HISTORY_MINIMUM));
+      void'(release_op(0, last_op));
+      wait_idle(0, last_op, 1000);
+      settle_pool();
+      write_expect(FLOOR_BASE + 0, 8, DONE);
+
+      // The next phase lowers the limits under a waiting step of communicator 0
+      last_op = start_held(0, ONE_STEP + 1);
 
       note("floor and watermark lowered under load, then raised");
       write_expect(WATERMARK, 40, DONE);
