@@ -117,7 +117,8 @@ Verilator and in the four-state simulator.
        ``Hf[c]`` takes effect as those handles are freed. Writes that break
        the handle bound are refused.
      - pool_limits (floor and watermark writes during traffic against the
-       model), parity (a drop at the bound)
+       model, and ten writes of one floor, from 0 to 9, over its eight held
+       handles while a step waits), parity (a drop at the bound)
      - pass
    * - 9
      - ``bist_start`` arrives in the middle of the free-list initialization.
