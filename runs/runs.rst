@@ -504,3 +504,23 @@ area for a synthesis run.
      - 0
      - 8,992.4
      - ``r24_power_retry_and_drc_draws.rst``
+   * - R26
+     - ``cpe_slice``
+     - sign-off after the bench's floor history phase, PASS
+     - 147.0
+     - 0
+     - 9.7
+     - 0 (0)
+     - 0
+     - 2,503.5
+     - ``r26_floor_history_and_signoff.rst``
+   * - R26
+     - ``tinos_cpe``
+     - sign-off after the bench's floor history phase, OPEN on the two 'tool:' rows
+     - 113.1
+     - 0
+     - 7.6
+     - 0 (7)
+     - 0
+     - 8,992.4
+     - ``r26_floor_history_and_signoff.rst``
