@@ -72,10 +72,41 @@ The survivors are R15's. The scan-mode text for mutant 20 (Formal proofs,
 section Surviving mutants) was wrong: the wrapper's bypass register is
 clocked through a gate that takes the collar's enable, not the RAM's pin, so
 no scan capture sees the mutant. It now says so, and says that the mutant
-changes only RAM contents that scan shifting leaves unknown.
+changes only RAM contents that scan shifting leaves unknown. The BIST-mode
+text for mutant 109 said only that the pipeline's read enable reaches no
+macro. It now says that an event in flight can use a word that an extra
+read loaded, so the pipeline's outputs can differ in that mode, why none
+of them leaves the block, and that the return through a core reset is
+argued, not proved.
 
 CI from a clean clone at 6a74915, with an empty home folder, passed in
 5 min 50 s.
+
+DRC windows
+-----------
+
+After the sign-off, twenty more draws of the top's DRC windows (seeds 139
+to 241, two at a time with seven cores each, 645 to 870 s a draw) and six
+more of the slice's (seeds 79 to 103, 128 to 155 s) ran on the same
+layouts (``--only drc --seed N``). Every draw passed 3 of 3 items.
+``scripts/drc_windows.py`` counted the distinct windows of all draws
+together, with R26's default draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draws
+     - windows a draw
+     - distinct windows checked
+   * - ``tinos_cpe``
+     - 51 (default and 50 seeds)
+     - 100 of 500
+     - 403 (353 after R24)
+   * - ``cpe_slice``
+     - 25 (default and 24 seeds)
+     - 36 of 80
+     - 78 (77 after R24)
 
 Not checked
 -----------
@@ -83,3 +114,4 @@ Not checked
 * The top's power and IR checks still stop.
 * The BIST mode of mutants 20 and 109 and the scan mode of mutant 20 rest
   on arguments, not proofs.
+* 97 of the top's 500 DRC windows and 2 of the slice's 80 were in no draw.
