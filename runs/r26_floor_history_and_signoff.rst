@@ -80,7 +80,8 @@ of them leaves the block, and that the return through a core reset is
 argued, not proved.
 
 CI from a clean clone at 6a74915, with an empty home folder, passed in
-5 min 50 s.
+5 min 50 s, and again at fd78a27, after the changes to the documents, in
+7 min 33 s.
 
 DRC windows
 -----------
