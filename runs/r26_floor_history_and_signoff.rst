@@ -86,8 +86,8 @@ CI from a clean clone at 6a74915, with an empty home folder, passed in
 DRC windows
 -----------
 
-After the sign-off, twenty more draws of the top's DRC windows (seeds 139
-to 241, two at a time with seven cores each, 645 to 870 s a draw) and six
+After the sign-off, 32 more draws of the top's DRC windows (seeds 139
+to 313, two at a time with seven cores each, 645 to 1,015 s a draw) and six
 more of the slice's (seeds 79 to 103, 128 to 155 s) ran on the same
 layouts (``--only drc --seed N``). Every draw passed 3 of 3 items.
 ``scripts/drc_windows.py`` counted the distinct windows of all draws
@@ -101,13 +101,16 @@ together, with R26's default draws:
      - windows a draw
      - distinct windows checked
    * - ``tinos_cpe``
-     - 51 (default and 50 seeds)
+     - 63 (default and 62 seeds)
      - 100 of 500
-     - 403 (353 after R24)
+     - 425 (353 after R24)
    * - ``cpe_slice``
      - 25 (default and 24 seeds)
      - 36 of 80
      - 78 (77 after R24)
+
+The first twenty of the top's new draws added 50 windows together, the
+last twelve 22.
 
 Not checked
 -----------
@@ -115,4 +118,4 @@ Not checked
 * The top's power and IR checks still stop.
 * The BIST mode of mutants 20 and 109 and the scan mode of mutant 20 rest
   on arguments, not proofs.
-* 97 of the top's 500 DRC windows and 2 of the slice's 80 were in no draw.
+* 75 of the top's 500 DRC windows and 2 of the slice's 80 were in no draw.
