@@ -32,3 +32,7 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]                       # outline fixed at RTL freeze by 54% starting utilization
+figure = "die_area_um2"
+max = 6779

@@ -11,9 +11,8 @@ ir_drop_pct = 1.5              # half of the 3% per rail; the slices' own drop a
 top_layer = "M7"               # M8 and M9 carry power
 top_supply_layer = "M9"
 
-[power]
+[power]                        # the 256x64 RAMs stand only inside the slices, whose power comes from their own run
 macro_mw.fakeregfile_128x64 = 3.0
-macro_mw.fakeram_256x64 = 4.0
 
 # CLOCKS
 
@@ -82,6 +81,14 @@ min = 1.0
 figure = "bench_pool_frees_per_cycle"
 min = 1.0
 
+[[goal]]                       # allocation request to grant at the requesting slice, without contention
+figure = "bench_grant_latency_cycles"
+max = 10
+
 [[goal]]                       # MBIST of all 18 macros
 figure = "bench_bist_cycles"
 max = 20000
+
+[[goal]]                       # outline fixed at RTL freeze: four slices at 54% starting utilization, channels and pool
+figure = "die_area_um2"
+max = 46622
