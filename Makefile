@@ -204,8 +204,10 @@ xcheck:
 	scripts/xcheck.sh $(XCHECK_PATCH)
 
 # FORMAL PROOF
-# The send bound of the ingress lanes, proved from reset. PROVE_PATCH may
-# name a patch from tests/cases/ingress_proof, on which the target fails.
+# The send bound of the ingress lanes and the range of the event queue
+# pointers, proved from reset. PROVE_PATCH may name a patch from
+# tests/cases/ingress_proof or tests/cases/evq_proof, on which the target
+# fails.
 prove:
 	scripts/prove.sh $(PROVE_PATCH)
 

@@ -7,34 +7,50 @@ if [ $# -gt 1 ]; then
   exit 2
 fi
 case_patch=${1:-}
-job=formal/ingress_credits.sby
-out=build/formal/ingress_credits${case_patch:+/$(basename "$case_patch" .patch)}
-rm -rf "$out"
-mkdir -p "$out"
+jobs=(formal/ingress_credits.sby formal/evq_pointers.sby)
 
 source scripts/proof_common.sh
 require_tools sby yosys yosys-abc
 
-# A case from tests/cases/ingress_proof replaces one source of the job by
-# its patched copy.
+# A case from tests/cases replaces one source by its patched copy, in the
+# jobs that read that source. The others are not run.
 if [ -n "$case_patch" ]; then
   target=$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$case_patch" | head -1)
-  if [ -z "$target" ] || ! grep -qx "$target" "$job"; then
-    echo "prove: $case_patch does not patch a source of $job" >&2
+  selected=()
+  for job in "${jobs[@]}"; do
+    if [ -n "$target" ] && grep -qx "$target" "$job"; then
+      selected+=("$job")
+    fi
+  done
+  if [ "${#selected[@]}" -eq 0 ]; then
+    echo "prove: $case_patch does not patch a source of ${jobs[*]}" >&2
     exit 1
   fi
-  patched=$out/$(basename "$target")
-  patch -s -p1 -o - "$target" < "$case_patch" > "$patched"
-  sed "s|^$target\$|$(basename "$target") $patched|" "$job" > "$out/job.sby"
-  job=$out/job.sby
-  echo "prove: $target replaced by $patched"
+  jobs=("${selected[@]}")
 fi
 
-# PROOF
-status=0
-YOSYS_MAX_THREADS=${THREADS:-4} sby -f -d "$out/run" "$job" > "$out/prove.log" 2>&1 || status=$?
+# PROOFS
+failed=0
+for job in "${jobs[@]}"; do
+  name=$(basename "$job" .sby)
+  out=build/formal/$name${case_patch:+/$(basename "$case_patch" .patch)}
+  rm -rf "$out"
+  mkdir -p "$out"
+  run_job=$job
+  if [ -n "$case_patch" ]; then
+    patched=$out/$(basename "$target")
+    patch -s -p1 -o - "$target" < "$case_patch" > "$patched"
+    sed "s|^$target\$|$(basename "$target") $patched|" "$job" > "$out/job.sby"
+    run_job=$out/job.sby
+    echo "prove $name: $target replaced by $patched"
+  fi
 
-if ! proof_passed "$out" || [ "$status" -ne 0 ]; then
-  echo "prove failed, see $out/prove.log" >&2
-  exit 1
-fi
+  status=0
+  YOSYS_MAX_THREADS=${THREADS:-4} sby -f -d "$out/run" "$run_job" > "$out/prove.log" 2>&1 || status=$?
+  echo "prove $name:"
+  if ! proof_passed "$out" "  " || [ "$status" -ne 0 ]; then
+    echo "prove failed: $name, see $out/prove.log" >&2
+    failed=1
+  fi
+done
+exit $failed

@@ -123,7 +123,13 @@ says = "XCHECK FAIL"
 name = "lane_sends_three"
 patch = "tests/cases/ingress_proof/lane_sends_three.patch"
 command = "make prove"
-says = "prove failed"
+says = "prove failed: ingress_credits"
+
+[[fault]]
+name = "read_pointer_no_wrap"
+patch = "tests/cases/evq_proof/read_pointer_no_wrap.patch"
+command = "make prove"
+says = "prove failed: evq_pointers"
 
 [[fault]]
 name = "engine_write_as_read"
