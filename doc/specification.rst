@@ -1069,6 +1069,10 @@ Targets
      - 40 at most, each inside one level, lengths within 10%
    * - BIST of all 18 macros
      - 20,000 cycles at most
+   * - grant latency without contention
+     - 10 cycles at most (section Grant latency)
+   * - die area, fixed at RTL freeze
+     - 6,779 um2 for the slice, 46,622 um2 for the block
 
 Timing
 ~~~~~~
@@ -1113,6 +1117,15 @@ Area, power and Vt
 - IR drop is split equally between the levels, because their drops add. For
   the analysis each ``cpe_rf_128x64`` macro draws 3 mW and each
   ``cpe_ram_256x64`` macro 4 mW, 10 mW a slice and 18 mW in the top.
+- At the top, power and IR count each slice with the power of the slice's
+  own sign-off run, as for any hardened block. The 4 mW of the 256x64 RAM
+  is a limit of the slice alone, because that RAM stands only inside the
+  slices. The top's limits first named it as well, which no top-level
+  layout can meet, and were corrected. The 3 mW of each of the top's six
+  register files is unchanged.
+- The outline fixed at RTL freeze (section Outline) is a limit on the die
+  area of each level, and the uncontended grant latency is measured by the
+  testbench.
 - LVT is the base flavour. SLVT is used only by timing repair, at most 25% of
   cells, counted by a project script.
 
