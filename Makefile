@@ -252,18 +252,20 @@ signoff: handoff ir
 	exit $$status
 
 # PICTURES
-# Drawn at about 0.1 um a pixel, below which cells are left out, then cut
-# to a few colours at a width that still shows the floorplan.
-IMAGE_PIXELS_cpe_slice := 800
-IMAGE_PIXELS_tinos_cpe := 4400
+# The wiring of each level at the width it takes in the README, with the
+# outlines, names and pins drawn over it from the DEF, then cut to 64
+# colours. The file carries no date, so an unchanged layout gives the same
+# picture.
 IMAGE_WIDTH_cpe_slice := 480
 IMAGE_WIDTH_tinos_cpe := 960
 
 images: runs/cpe_slice.png runs/tinos_cpe.png
 
-runs/%.png: $(BUILD)/%/12_finish.stamp flow/lib/image.tcl
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=12_finish IMAGE=$(BUILD)/$*/$*.png IMAGE_PIXELS=$(IMAGE_PIXELS_$*) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash -threads $(THREADS) flow/lib/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
-	convert $(BUILD)/$*/$*.png -resize $(IMAGE_WIDTH_$*)x -colors 16 $@
+runs/%.png: $(BUILD)/%/12_finish.stamp flow/lib/image.tcl flow/lib/image.py
+	@mkdir -p $(BUILD)/images
+	LEVEL=$* DESIGN=$(BUILD)/$*/12_finish.def IMAGE=$(BUILD)/images/$*.png IMAGE_WIDTH=$(IMAGE_WIDTH_$*) QT_QPA_PLATFORM=offscreen \
+	  tclsh flow/lib/image.tcl > $(BUILD)/images/$*.log 2>&1
+	convert $(BUILD)/images/$*.png -colors 64 -set comment "Drawn by make images (flow/lib/image.py) from $(BUILD)/$*/12_finish.def" \
+	  -define png:exclude-chunks=date,time $@
 
 FORCE:
