@@ -1286,6 +1286,11 @@ cycles.
      - workload
      - ``FREES`` over ``FREE_WAIT``, frees per cycle with a free queued
      - 1.0 at least
+   * - ``grant_latency_cycles``
+     - workload
+     - cycles of an uncontended request, from cycle 0 to the last as in
+       section Grant latency, on the slowest of the four slices
+     - 10 at most
    * - ``bist_cycles``
      - bist
      - ``clk`` cycles from the rising edge of ``bist_start`` to the rising
@@ -1303,3 +1308,21 @@ cycles after clearing them, so that more than 32,768 frees carry their low
 halves into the upper halves. A count of grants or frees must not exceed its
 count of waiting cycles, and neither may exceed the cycles between the clear
 and the read. The workload run also gives the activity for power analysis.
+
+The bench sees neither ``alloc_*`` nor the grant register, so it takes the
+grant latency from the ports as a difference. Once the workload's traffic has
+drained, it starts on each slice in turn an operation of one step with a
+count of 0 and then one with a count of 1, each alone on the idle engine with
+``desc_ready`` high, and counts the cycles from the beat that carries the
+``START`` to the one that takes the descriptor. Both steps pass the same
+stages from the event port to their admission entry and from the slice's
+descriptor register to ``desc_data``. From the entry, the count-1 step leaves
+as the request on ``alloc_*`` (cycle 0) in the cycle in which the count-0 step
+leaves as its descriptor, and its descriptor leaves from the grant register
+(the last cycle) as the count-0 one left from the entry. The difference is
+therefore the number of cycles from cycle 0 to the last (12 and 18 cycles at
+the ports, 6 on every slice, in the RTL). This rests on the admission unit
+sending the request, the count-0 descriptor and the granted descriptor each
+through one register, which this document does not state: a stage more on the
+request or grant side raises the figure, one on the count-0 descriptor alone
+would lower it. The run fails when a slice counts more than 10.

@@ -22,6 +22,9 @@ package cpe_bench_pkg;
   localparam int REENTRY_GAP = 10;         // between words while deferred steps re-enter one at a time
   localparam int HISTORY_MINIMUM = 9;      // old values of one setting in one grant check
 
+  // Grant bound of the specification
+  localparam int GRANT_LATENCY_LIMIT = 10; // cycles from a request on alloc_* to the slice's grant register
+
   // Entries that every slice gets in the directed runs
   localparam int ONE_STEP = 200;           // entries 200 to 204: count 0 to 4, wait 0, last
   localparam int ONE_WAIT = 210;           // count 1, wait 1, last
@@ -59,6 +62,7 @@ package cpe_bench_pkg;
     bit word_waiting;
     logic [127:0] waiting_word;
     longint descriptors_taken;
+    longint last_step_cycle;               // edge that took the last step descriptor
     bit log_issues;
     int issue_order[$];                    // slice * OPS + op of each step descriptor taken
 
@@ -144,6 +148,7 @@ package cpe_bench_pkg;
       word_waiting = 0;
       waiting_word = '0;
       descriptors_taken = 0;
+      last_step_cycle = 0;
       log_issues = 0;
       reset_low_cycles = 0;
       in_init = 0;
@@ -398,6 +403,7 @@ package cpe_bench_pkg;
       model.check_word(word);
       if (word[127:124] != KIND_REPLY) begin
         descriptors_taken++;
+        last_step_cycle = cycle;
         if (log_issues)
           issue_order.push_back(word[123:122] * OPS + word[113:107]);
         dma_accept(word);
@@ -1028,6 +1034,56 @@ package cpe_bench_pkg;
       wait_idle(slice, op, 2000);
     endtask
 
+    // GRANT LATENCY
+    // Cycles from the beat that starts a one-step operation to the edge that
+    // takes its descriptor, on an idle engine with the stream held ready
+    task step_latency(int slice, int count, output longint cycles);
+      int comm;
+      int op;
+      longint start;
+      comm = 0;
+      while (model.route(comm) != slice)
+        comm++;
+      op = idle_op(slice);
+      push_data(START, comm, op, ONE_STEP + count);
+      tick_to_beat();
+      start = last_beat_cycle;
+      wait_issued(slice, op, 200, "grant latency");
+      cycles = last_step_cycle - start;
+      wait_quiet(2000);
+      tick(40);                            // its free reaches the pool
+    endtask
+
+    // The ports show neither alloc_* nor the grant register. A step of count
+    // 1 and one of count 0 pass the same stages from the event port to their
+    // admission entry and from the slice's descriptor register to desc_data.
+    // From the entry, the first leaves as the request on alloc_* (cycle 0)
+    // where the second leaves as its descriptor, and its descriptor leaves
+    // from the grant register (the last cycle) as the second's left from the
+    // entry. The difference of the two is the count of cycles from cycle 0 to
+    // the last (specification, sections Grant latency and Bench figures).
+    task measure_grant_latency();
+      longint no_buffer;
+      longint one_buffer;
+      longint latency[SLICES];
+      longint worst;
+      worst = 0;
+      ready_percent = 100;
+      for (int s = 0; s < SLICES; s++) begin
+        step_latency(s, 0, no_buffer);
+        step_latency(s, 1, one_buffer);
+        latency[s] = one_buffer - no_buffer;
+        worst = latency[s] > worst ? latency[s] : worst;
+        $display("grant latency: slice %0d, %0d cycles (descriptor %0d cycles after the beat, %0d without buffers)",
+                 s, latency[s], one_buffer, no_buffer);
+      end
+      $display("FIGURE grant_latency_cycles %0d", worst);
+      foreach (latency[s])
+        if (latency[s] > GRANT_LATENCY_LIMIT)
+          bench_fail($sformatf("grant latency of slice %0d is %0d cycles, more than %0d", s, latency[s],
+                               GRANT_LATENCY_LIMIT));
+    endtask
+
     // BIST
     // Cycles count from the bist_start edge to bist_done seen high, after it
     // has been seen low.
@@ -1199,6 +1255,10 @@ package cpe_bench_pkg;
       end
       $display("workload: %0d operations, %0d descriptors, %0d events", traffic_runs, descriptors_taken,
                events_taken);
+
+      // After the traffic, so that it runs as before
+      note("grant latency of each slice, without contention");
+      measure_grant_latency();
     endtask
 
     task run_slice_alone();
