@@ -329,6 +329,12 @@ it leaves, and a refusal gives the credit back, so a grant always finds one.
   (``alloc_urgent``).
 - On a busy answer (status 2) the step asks again without counting.
 
+The request, the descriptor of a step with a count of 0 and the descriptor
+of a granted step each leave the unit through one register. A step with a
+count of 0 is therefore sent on ``desc_*`` in the cycle in which the same
+step with buffers would stand on ``alloc_*``, and a granted step's
+descriptor follows the slice's grant input register by one cycle.
+
 A step that is ready in P2 while no entry is free is marked in the 128-bit
 deferred vector, one bit an operation. When an entry frees and the vector is
 not empty, the next deferred step in round-robin order re-enters the pipeline
@@ -1321,8 +1327,8 @@ as the request on ``alloc_*`` (cycle 0) in the cycle in which the count-0 step
 leaves as its descriptor, and its descriptor leaves from the grant register
 (the last cycle) as the count-0 one left from the entry. The difference is
 therefore the number of cycles from cycle 0 to the last (12 and 18 cycles at
-the ports, 6 on every slice, in the RTL). This rests on the admission unit
-sending the request, the count-0 descriptor and the granted descriptor each
-through one register, which this document does not state: a stage more on the
-request or grant side raises the figure, one on the count-0 descriptor alone
-would lower it. The run fails when a slice counts more than 10.
+the ports, 6 on every slice, in the RTL). This rests on the one register
+through which the admission unit sends each of the three (section Admission
+unit). A stage more on the request or grant side raises the figure, and one
+on the count-0 descriptor alone would lower it. The run fails when a slice
+counts more than 10.
