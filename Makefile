@@ -241,15 +241,20 @@ checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP
 
 # SIGN-OFF
 # Every level from its sources to GDS and its hand-off views, then each
-# level's whole sign-off run and the project's own checks. The sign-off
-# runs go one after the other, since the top's alone takes most of the
-# machine's memory, and no verdict stops the next run.
+# level's whole sign-off run and the project's own checks, one after the
+# other, since the top's run takes most of the machine's memory. The first
+# level that is not SIGNOFF PASS stops the target.
+SIGNOFF_LOG_DIR := $(BUILD)/signoff
+
 signoff: handoff ir
-	status=0; \
-	signoff run signoff/cpe_slice.toml || status=1; \
-	signoff run signoff/tinos_cpe.toml || status=1; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml 2>&1 | tee $(SIGNOFF_LOG_DIR)/$$level.log; \
+	  if ! tail -1 $(SIGNOFF_LOG_DIR)/$$level.log | grep -q '^SIGNOFF PASS'; then \
+	    echo "make signoff: $$level is not signed off, see $(SIGNOFF_LOG_DIR)/$$level.log"; exit 1; \
+	  fi; \
+	done
+	$(MAKE) checks ci-floorplan
 
 # PICTURES
 # The wiring of each level at the width it takes in the README, with the
