@@ -381,6 +381,30 @@ def read_chain_map(path):
     return chains
 
 
+# Every flop of every chain in shift order (the hand-off's scan_flops.tsv):
+# for each chain, its flops from position 1, next to scan_in.
+def read_flop_order(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines:
+        raise CheckError(f"{path} is empty")
+    header = lines[0].split("\t")
+    for column in ("chain", "position", "flop"):
+        if column not in header:
+            raise CheckError(f"{path} has no column '{column}'")
+    chains = {}
+    for number, line in enumerate(lines[1:], 2):
+        row = dict(zip(header, line.split("\t")))
+        if not row.get("chain", "").isdigit() or not row.get("position", "").isdigit():
+            raise CheckError(f"{path}:{number}: cannot read '{line}'")
+        chains.setdefault(int(row["chain"]), {})[int(row["position"])] = row["flop"]
+    order = {}
+    for chain, positions in chains.items():
+        if sorted(positions) != list(range(1, len(positions) + 1)):
+            raise CheckError(f"{path}: the positions of chain {chain} are not 1 to {len(positions)}")
+        order[chain] = [positions[position] for position in range(1, len(positions) + 1)]
+    return order
+
+
 # CELL MODELS
 # The kit's models of its RVT cells, renamed for each flavour that the
 # layout uses. Their user primitives are kept once. Each register output
@@ -538,6 +562,7 @@ def main():
     parser.add_argument("chain_map", help="chains.tsv of one level, or the block's map")
     parser.add_argument("netlists", nargs="+", help="final netlists, the level's own first")
     parser.add_argument("--out", default=None)
+    parser.add_argument("--flops", default=None, help="every flop of each chain in shift order, checked against the trace")
     parser.add_argument("--macros", nargs="*", default=["sim/fakeregfile_128x64.v", "sim/fakeram_256x64.v"])
     arguments = parser.parse_args()
 
@@ -548,6 +573,7 @@ def main():
             raise CheckError(f"cannot read {path}")
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
     expected = read_chain_map(arguments.chain_map)
+    flop_order = read_flop_order(arguments.flops) if arguments.flops else None
 
     modules = {}
     for path in arguments.netlists:
@@ -636,6 +662,16 @@ def main():
                     name = flop_label(flop)
                     if row[column] != name:
                         problems.append(f"{column} is {name}")
+            if flop_order is not None:
+                listed = flop_order.get(port, [])
+                names = [flop_label(flop) for flop in flops]
+                if len(listed) != len(names):
+                    problems.append(f"the flop list has {len(listed)} flops")
+                else:
+                    for position, (name, entry) in enumerate(zip(names, listed), 1):
+                        if name != entry:
+                            problems.append(f"flop {position} is {name}, the flop list says {entry}")
+                            break
         else:
             problems.append("not traced")
         shifted, shifted_inverted, first_known = measure(inputs, outputs, port, cycles)
@@ -659,6 +695,8 @@ def main():
     print(f"chains {len(expected)} (limit {CHAIN_LIMIT}), lengths {shortest} to {longest}, "
           f"spread {100 * spread:.1f}% (limit {100 * LENGTH_SPREAD:.0f}%)")
     print(f"scan flops {len(all_flops)}, on chains {len(on_chains)}, off chains {off_chains}")
+    if flop_order is not None:
+        print(f"every chain's flops checked in shift order against {arguments.flops}")
     if len(expected) > CHAIN_LIMIT:
         failures.append(f"{len(expected)} chains, more than {CHAIN_LIMIT}")
     if spread > LENGTH_SPREAD:
