@@ -115,13 +115,15 @@ abstract-cpe_slice: views-cpe_slice
 $(foreach level,$(LEVELS),$(eval $(call layout_stages,$(level))))
 
 # SCAN CHAIN MAP
-# The 37 chains of the block, with the slice chains at each copy's ports.
+# The 37 chains of the block, with the slice chains at each copy's ports,
+# and every flop of each chain in shift order.
 SCAN_MAP := $(BUILD)/handoff/scan_chains.tsv
-$(SCAN_MAP): $(BUILD)/cpe_slice/5_scan.stamp $(BUILD)/tinos_cpe/5_scan.stamp scripts/scan_chain_map.tcl rtl/cpe_pkg.sv
+SCAN_FLOPS := $(BUILD)/handoff/scan_flops.tsv
+$(SCAN_MAP) $(SCAN_FLOPS) &: $(BUILD)/cpe_slice/5_scan.stamp $(BUILD)/tinos_cpe/5_scan.stamp scripts/scan_chain_map.tcl rtl/cpe_pkg.sv
 	@mkdir -p $(@D)
-	tclsh scripts/scan_chain_map.tcl $(BUILD)/cpe_slice/scan/chains.tsv $(BUILD)/tinos_cpe/scan/chains.tsv $@
+	tclsh scripts/scan_chain_map.tcl $(BUILD)/cpe_slice/scan/chains.tsv $(BUILD)/tinos_cpe/scan/chains.tsv $(SCAN_MAP) $(SCAN_FLOPS)
 
-scan-map: $(SCAN_MAP)
+scan-map: $(SCAN_MAP) $(SCAN_FLOPS)
 
 # IR DROP
 # Each level's static drop against its share, and their sum against the
@@ -154,7 +156,57 @@ handoff-$(1): $(BUILD)/handoff/$(1)/.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(SCAN_MAP)
+# HAND-OFF TABLES
+# The slice's pins with their budgets, its four placements against those
+# budgets in the flat timing run, the BIST map and the flat run's report,
+# each written by its script from the routed levels. The flat run is the
+# one of the project checks at SS and FF, kept here with its report and the
+# delays outside every slice port. Each script's log is in
+# build/handoff/logs, or build/checks for the flat run.
+CHECK_DIR := $(BUILD)/checks
+HANDOFF_LOGS := $(BUILD)/handoff/logs
+FLAT_CORNERS := SS FF
+FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/flat_timing_tinos_cpe_$(corner).txt)
+FLAT_PORTS := $(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/flat_timing_tinos_cpe_$(corner)_ports.tsv)
+SLICE_PINS := $(BUILD)/handoff/slice_pins.tsv
+SLICE_PLACEMENTS := $(BUILD)/handoff/slice_placements.tsv
+BIST_MAP := $(BUILD)/handoff/bist_map.tsv
+FLAT_TIMING := $(BUILD)/handoff/flat_timing.txt
+
+$(SLICE_PINS): $(BUILD)/cpe_slice/12_finish.stamp $(call MODE_SDCS,cpe_slice) $(CONSTRAINT_FILES) \
+		doc/specification.rst scripts/slice_pins.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	LEVEL=cpe_slice BUILD_DIR=$(BUILD)/cpe_slice CORNER=SS PINS_OUT=$@ SPEC=doc/specification.rst \
+	  $(call layout,scripts/slice_pins.tcl) > $(HANDOFF_LOGS)/slice_pins.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/slice_pins.log; exit 1; }
+	@tail -2 $(HANDOFF_LOGS)/slice_pins.log
+
+$(CHECK_DIR)/flat_timing_tinos_cpe_%.txt $(CHECK_DIR)/flat_timing_tinos_cpe_%_ports.tsv: \
+		$(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(call MODE_SDCS,tinos_cpe) $(CONSTRAINT_FILES) \
+		scripts/flat_timing.tcl scripts/flat_design.tcl
+	@mkdir -p $(CHECK_DIR)
+	CORNER=$* CHECK_DIR=$(CHECK_DIR) $(call layout,scripts/flat_timing.tcl) > $(CHECK_DIR)/flat_timing_tinos_cpe_$*.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/flat_timing_tinos_cpe_$*.log; exit 1; }
+	@tail -1 $(CHECK_DIR)/flat_timing_tinos_cpe_$*.log
+
+$(SLICE_PLACEMENTS): $(SLICE_PINS) $(FLAT_PORTS) $(BUILD)/tinos_cpe/12_finish.stamp scripts/slice_placements.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	TOP_DB=$(BUILD)/tinos_cpe/final.odb SLICE_PINS=$(SLICE_PINS) FLAT_PORTS="$(FLAT_PORTS)" PLACEMENTS_OUT=$@ \
+	  $(call layout,scripts/slice_placements.tcl) > $(HANDOFF_LOGS)/slice_placements.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/slice_placements.log; exit 1; }
+	@grep -E '^(u_slice|SLICE)' $(HANDOFF_LOGS)/slice_placements.log
+
+$(BIST_MAP): $(BUILD)/cpe_slice/12_finish.stamp $(BUILD)/tinos_cpe/12_finish.stamp doc/interface.rst doc/specification.rst \
+		scripts/bist_map.py scripts/scan_shift.py $(wildcard $(BUILD)/tb/bist.verilator.log)
+	@mkdir -p $(@D)
+	python3 scripts/bist_map.py $(BUILD)/tinos_cpe/final.v $(BUILD)/cpe_slice/final.v --out $@ \
+	  --interface doc/interface.rst --spec doc/specification.rst --bench-log $(BUILD)/tb/bist.verilator.log
+
+$(FLAT_TIMING): $(FLAT_REPORTS) scripts/flat_timing_report.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/flat_timing_report.tcl $@ $(FLAT_REPORTS)
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(SCAN_MAP) $(SCAN_FLOPS) $(SLICE_PINS) $(SLICE_PLACEMENTS) $(BIST_MAP) $(FLAT_TIMING)
 
 # CONTINUOUS INTEGRATION
 # The slice through global placement, its landing checks, and a proof that
@@ -223,9 +275,9 @@ ci: ci-flow ci-floorplan bench-fourstate xcheck prove prove-mutants ci-signoff
 # The targets that sign-off does not measure, each judged by its own
 # script on the routed levels: flat timing across both levels at SS and
 # FF, the SLVT share, macro slack, clock and port skew, the scan shift
-# through all chains, and unknown outputs after reset.
-CHECK_DIR := $(BUILD)/checks
-checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP)
+# through all chains with every flop in the hand-off's order, and unknown
+# outputs after reset.
+checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP) $(SCAN_FLOPS)
 	@mkdir -p $(CHECK_DIR)
 	status=0; \
 	for corner in SS FF; do \
@@ -235,7 +287,7 @@ checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP
 	CHECK_DIR=$(CHECK_DIR) $(call layout,scripts/macro_slack.tcl) || status=1; \
 	CHECK_DIR=$(CHECK_DIR) $(call layout,scripts/clock_report.tcl) || status=1; \
 	python3 scripts/scan_shift.py tinos_cpe $(SCAN_MAP) $(BUILD)/tinos_cpe/final.v $(BUILD)/cpe_slice/final.v \
-	  --out $(CHECK_DIR)/scan || status=1; \
+	  --flops $(SCAN_FLOPS) --out $(CHECK_DIR)/scan || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 

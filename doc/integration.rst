@@ -37,13 +37,147 @@ byte for byte (run R20).
      - the SDC of each mode (``func``, ``shift``, ``mbist``) with the Tcl
        files that it sources, all in this folder
    * - ``scan_chains.tsv``
-     - the scan chains: each chain's pins and its flops in shift order
+     - the scan chains, one line each: chain, top pins, level, slice copy
+       and slice pins, length, polarity, first and last flop
+
+The tables that come with the views are listed under Hand-off tables.
 
 The 18 SRAM macros (``fakeregfile_128x64`` and ``fakeram_256x64``) stand in
 the GDS as empty cells at their places, and in the netlists as instances of
 the macro names. The chip's stream-out must take their layouts from the
 memory provider, and their timing rests on typical-only views derated by
 10% (specification, section Timing).
+
+Hand-off tables
+---------------
+
+``make handoff`` writes these beside the level folders. Each script reads
+the final databases, netlists and constraints as the flow does and copies
+no figure by hand. The scripts marked as checks exit 1, and stop ``make``,
+on a disagreement (bad inputs in ``tests/cases``). Their logs are in
+``build/handoff/logs``, the flat run's in ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - file
+     - script
+     - content
+   * - ``slice_pins.tsv``
+     - ``scripts/slice_pins.tcl``, check
+     - every pin of ``cpe_slice`` from north to south: direction, interface
+       group, layer, edge, rank, place along the edge (um, from the final
+       database) and, for each mode, the slice's and the top's share of the
+       cycle and the top's least delay (ps). The shares are read back from
+       each mode's SDC as the layout tool holds it; a held pin reads
+       ``static 0`` or ``static 1``. The groups are those of the
+       specification's table Slice pins and port budgets, whose pin counts
+       must match the layout.
+   * - ``slice_placements.tsv``
+     - ``scripts/slice_placements.tcl``, check
+     - for ``u_slice0`` to ``u_slice3``, each mode and each pin group: the
+       copy's orientation, the edge its pins face in the top's layout,
+       whether they face the pool in the slice's own order, and the largest
+       delay outside a pin of the group in the flat run at SS and FF against
+       the group's budget (823.2 ps in ``func`` and ``mbist``, 7,000 ps in
+       ``shift``), with its port and path, the least hold delay against 0
+       and the flat slacks.
+   * - ``scan_flops.tsv``
+     - ``scripts/scan_chain_map.tcl``
+     - every flop of the 37 chains in shift order: chain, level, slice copy,
+       position (1 at ``scan_in``) and whether it holds the shifted bit
+       inverted. ``make checks`` traces each chain through the final
+       netlists and fails on a flop out of this order.
+   * - ``bist_map.tsv``
+     - ``scripts/bist_map.py``, check
+     - each bit of ``bist_fail``: level, macro instance, master, words and
+       bits (from its Liberty view), engine, algorithm (March C-), the
+       macro's accesses, its engine's cycles, and the cycles of the bench
+       run ``bist`` (from its log where the build has one, else from the
+       specification, named in the last column). Each bit is traced through
+       the final netlists, register by register, to the macro whose read
+       data it checks, and must agree with the interface note's fail map.
+   * - ``flat_timing.txt``
+     - ``scripts/flat_timing_report.tcl``
+     - the flat timing run of ``make checks`` at SS and FF: worst setup and
+       hold slack of each mode, the worst crossing of each slice copy each
+       way, and each copy's mean clock arrival with its largest and least
+       delay outside a port.
+
+A delay outside a slice port is counted as the slice's constraints count
+their input and output delays: for an input, the latest arrival at the
+cells inside the copy less the late arrival of ``clk`` at the copy's
+registers (their mean); for an output, the next edge's early arrival, less
+the setup uncertainty, less the required time at the cell that drives the
+pin. Both include the few um of wire inside the copy, so they are on the
+safe side. On the layouts of R20 to R26 (``make handoff``), all four
+copies face the pool in the slice's order (``u_slice0`` and ``u_slice1`` R0
+facing east, ``u_slice2`` and ``u_slice3`` MY facing west), and every group
+keeps within its budget at SS and FF in every mode. The largest functional delay is
+498.9 ps (``u_slice0``, ``desc_valid``). The scan ports come nearest in
+``func`` and ``mbist``, 775.8 ps at ``u_slice2`` ``scan_in[1]``, since
+their paths run to the block's scan pins at the west end and carry the
+top's own 40% port delay; they carry no data outside ``shift``. The least
+hold delay is 12.8 ps, at FF.
+
+What the chip must give the block
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - need
+     - what the chip gives
+     - details
+   * - ``clk``
+     - 1,176 ps (850 MHz) in ``func`` and ``mbist``, 10 ns in ``shift``, at
+       the ``clk`` pin in the middle of the north edge (M7). The stream port
+       registers see it 395, 291 and 231 ps later at SS, TT and FF on
+       average, and the stream budgets count from the mean arrival at the
+       block's registers, so the chip balances the transport and DMA
+       registers against it (the Liberty views hold the arcs from the
+       ``clk`` pin). Skew and jitter beyond 35 ps setup and 8 ps hold
+       uncertainty come out of the chip's side.
+     - Clocks, Port timing
+   * - stream ports
+     - inputs at the pin by 470 ps after the mean arrival; outputs leave the
+       block by 646 ps, leaving the chip 530 ps; no hold delay asked of the
+       chip on either
+     - Port timing
+   * - ``rst_n``, ``tck_rst_n``
+     - active low, asynchronous; each is sampled as data by a three-flop
+       synchronizer, so it must stay low for at least two cycles of its
+       clock (``clk``, ``tck``) for one edge to see it cleanly. ``rst_n``
+       acts at the sixth ``clk`` edge after it falls, and after it rises the
+       ports open at edge 143.
+     - Resets
+   * - supply on M9
+     - ``VDD`` and ``VSS``, 0.7 V, 23 vertical straps each, 1.6 um wide at a
+       pitch of 21.6 um over the full height; every strap fed, as the drop
+       figures take each one as a source along its length. 163.7 mW
+       vectorless at TT.
+     - Supply
+   * - IR share
+     - the block takes 1.91% of ``VDD`` and 1.65% of ``VSS`` (static, TT)
+       from its M9 straps to its cells, of the 3% a rail it is allowed. The
+       chip's grid and bumps are not in these figures: counted to the cells,
+       the block leaves the chip 1.09% on ``VDD`` and 1.35% on ``VSS`` of
+       the 3%. The specification sets no chip share of its own.
+     - Supply
+   * - test controller
+     - ``tck`` at 50 MHz, asynchronous to ``clk``. ``bist_start`` (a level,
+       rising edge starts a run) and ``bist_done``, ``bist_pass``,
+       ``bist_fail`` are timed on ``tck`` with 9 ns of its 20 ns outside the
+       block each way; the result holds while ``bist_done`` is high. In
+       ``shift`` (``clk`` at 100 MHz), ``scan_in``, ``scan_out`` and
+       ``scan_en`` have 4 ns of the 10 ns outside the block, and
+       ``scan_mode`` stays high for the whole test.
+     - Port timing, Test
+   * - routing
+     - no chip wire over the block, which uses M1 to M9
+     - Outline and pins
 
 Outline and pins
 ----------------
@@ -166,11 +300,12 @@ Test
   enable, and ``scan_mode`` high for the whole test; in ``scan_mode`` each
   macro reads back its bypass register (specification, section Scan). A
   load takes 722 shift cycles, 7.2 us at 100 MHz. ``scan_chains.tsv`` lists
-  each chain's flops in order, for pattern generation; no test patterns
-  come with the block.
+  the chains and ``scan_flops.tsv`` every flop in shift order, for pattern
+  generation; no test patterns come with the block.
 - Memory BIST: a rising edge of ``bist_start`` runs March C- on all 18
   macros at once in 2,628 ``clk`` cycles (bench run ``bist``);
-  ``bist_done``, ``bist_pass`` and ``bist_fail`` give the result on ``tck``.
+  ``bist_done``, ``bist_pass`` and ``bist_fail`` give the result on ``tck``,
+  one fail bit a macro as ``bist_map.tsv`` lists them.
   The run overwrites every macro, and the event and descriptor ports stay
   shut until the next core reset (interface note, section Resets and test).
 - Modes: ``func``, ``shift`` and ``mbist`` set ``scan_mode``, ``scan_en``
