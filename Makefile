@@ -196,11 +196,16 @@ $(SLICE_PLACEMENTS): $(SLICE_PINS) $(FLAT_PORTS) $(BUILD)/tinos_cpe/12_finish.st
 	  || { tail -20 $(HANDOFF_LOGS)/slice_placements.log; exit 1; }
 	@grep -E '^(u_slice|SLICE)' $(HANDOFF_LOGS)/slice_placements.log
 
-$(BIST_MAP): $(BUILD)/cpe_slice/12_finish.stamp $(BUILD)/tinos_cpe/12_finish.stamp doc/interface.rst doc/specification.rst \
-		scripts/bist_map.py scripts/scan_shift.py $(wildcard $(BUILD)/tb/bist.verilator.log)
+BIST_LOG := $(BUILD)/tb/bist.verilator.log
+
+$(BIST_LOG): $(SOURCES_tinos_cpe) $(wildcard tb/*.sv model/*.sv sim/*.v) tb/run.sh
+	tb/run.sh bist verilator
+
+$(BIST_MAP): $(BUILD)/cpe_slice/12_finish.stamp $(BUILD)/tinos_cpe/12_finish.stamp doc/interface.rst \
+		scripts/bist_map.py scripts/scan_shift.py $(BIST_LOG)
 	@mkdir -p $(@D)
 	python3 scripts/bist_map.py $(BUILD)/tinos_cpe/final.v $(BUILD)/cpe_slice/final.v --out $@ \
-	  --interface doc/interface.rst --spec doc/specification.rst --bench-log $(BUILD)/tb/bist.verilator.log
+	  --interface doc/interface.rst --bench-log $(BIST_LOG)
 
 $(FLAT_TIMING): $(FLAT_REPORTS) scripts/flat_timing_report.tcl
 	@mkdir -p $(@D)

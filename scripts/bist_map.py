@@ -6,7 +6,7 @@ against the fail-map table of the interface note, and a disagreement fails
 the script.
 
 Usage: scripts/bist_map.py TOP_NETLIST SLICE_NETLIST --out bist_map.tsv
-         [--interface doc/interface.rst] [--spec doc/specification.rst]
+         [--interface doc/interface.rst]
          [--bench-log build/tb/bist.verilator.log]
 
 Exit 0 when the traced map agrees with the interface note, 1 when it does
@@ -287,22 +287,17 @@ def read_fail_map(path):
 
 # RUN CYCLES
 # The bench's bist run prints "FIGURE bist_cycles N", the clk cycles from
-# the rising edge of bist_start to that of bist_done. Its log (make bench)
-# is taken when the build has one that passed; otherwise the figure that
-# the specification records for that run, with its source named.
+# the rising edge of bist_start to that of bist_done. A log that is missing,
+# failed or has no figure fails the map.
 
-def run_cycles(bench_log, spec):
-    if bench_log and Path(bench_log).is_file():
-        text = Path(bench_log).read_text()
-        figure = re.search(r"^FIGURE bist_cycles (\d+)$", text, flags=re.M)
-        if figure and re.search(r"^BENCH PASS$", text, flags=re.M):
-            return int(figure.group(1)), f"{bench_log}, FIGURE bist_cycles"
-        print(f"bench log {bench_log} has no passing bist_cycles figure, so the cycles come from the specification")
-    text = Path(spec).read_text()
-    match = re.search(r"the\s+bist\s+run\s+of\s+the\s+testbench\s+measures\s+([\d,]+)", text)
-    if not match:
-        raise CheckError(f"{spec}: no figure of the bist run in section Test time")
-    return int(match.group(1).replace(",", "")), f"{spec}, section Test time, bench run bist (no bench log in this build)"
+def run_cycles(bench_log):
+    if not Path(bench_log).is_file():
+        raise CheckError(f"no bench log {bench_log}: run tb/run.sh bist verilator")
+    text = Path(bench_log).read_text()
+    figure = re.search(r"^FIGURE bist_cycles (\d+)$", text, flags=re.M)
+    if not figure or not re.search(r"^BENCH PASS$", text, flags=re.M):
+        raise CheckError(f"{bench_log}: the bist run did not pass with a bist_cycles figure")
+    return int(figure.group(1)), f"{bench_log}, FIGURE bist_cycles"
 
 
 def main():
@@ -311,7 +306,6 @@ def main():
     parser.add_argument("slice_netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("--interface", default="doc/interface.rst")
-    parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--bench-log", default="build/tb/bist.verilator.log")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     arguments = parser.parse_args()
@@ -353,7 +347,7 @@ def main():
             sizes[master] = macro_size(arguments.platform, master)
         words = sizes[master][0]
         engine_words[entry["engine"]] = max(engine_words.get(entry["engine"], 0), words)
-    cycles, cycles_source = run_cycles(arguments.bench_log, arguments.spec)
+    cycles, cycles_source = run_cycles(arguments.bench_log)
     named = read_fail_map(arguments.interface)
 
     # AGREEMENT
