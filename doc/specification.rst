@@ -965,10 +965,12 @@ Slice pins and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 415 slice pins are on the east edge on M4. The event pins take the
-northern part of the edge (62% to 97% of the die height), the descriptor pins
-the southern part (3% to 38%), and the other groups the middle, so that each
-lies next to the top unit it talks to. At one M4 track in three (0.144 um)
-the pins need 60 um of the 88 um edge.
+northern part of the edge (74% to 94% of the slice height), the descriptor
+pins the southern part (7% to 38%), and the other groups the middle, so that
+each lies next to the top unit it talks to. Most pins are two M4 tracks
+(0.096 um) apart, and the pin placer spreads the rest. The positions of the
+routed slice are in the hand-off's slice pin table (integration notes,
+section Hand-off tables).
 
 .. list-table::
    :header-rows: 1
