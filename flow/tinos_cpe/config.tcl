@@ -116,3 +116,6 @@ set supply_voltage 0.70
 set macro_power_mw {fakeregfile_128x64 3.0 fakeram_256x64 4.0}
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set block_power_reports {cpe_slice build/cpe_slice/reports/ir.txt}
+set band_width 0.48                        ;# below the 0.5 um step of the M8 spacing table
+set band_spacing 0.12
+set band_edge 0.3

@@ -36,7 +36,30 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Each slice's M5 straps are its supply pins; the mesh reaches them with
 # via stacks through M6 and M7.
 define_pdn_grid -name slices -macro -cells cpe_slice -voltage_domains CORE
+
+# The drop analysis draws a hardened block's current at the middle and
+# the ends of each pin shape, and the slice pins are single M5 straps from
+# edge to edge, so the drop along them from the nearest stack of the mesh
+# dominated the top's drop. Bands of narrow M8 straps over each slice, VDD
+# and VSS in turn, feed every pin close to both of its ends and to its
+# middle. They are narrow enough for the short spacing of the M8 rules.
+set slice_box [[[ord::get_db_block] findInst u_slice0] getBBox]
+set slice_height [expr {[$slice_box dy] / 1000.0}]
+set band_pitch [expr {$band_width + $band_spacing}]
+set band_straps [list]
+foreach k {0 1 2 3} net {VDD VSS VDD VSS} {
+  lappend band_straps $net [expr {$band_width / 2 + $band_edge + $k * $band_pitch}]
+  lappend band_straps $net [expr {$slice_height - $band_width / 2 - $band_edge - $k * $band_pitch}]
+}
+foreach k {-1.5 -0.5 0.5 1.5} net {VSS VDD VSS VDD} {
+  lappend band_straps $net [expr {$slice_height / 2 + $k * $band_pitch}]
+}
+foreach {net center} $band_straps {
+  add_pdn_stripe -grid slices -layer M8 -width $band_width -pitch $slice_height \
+    -offset $center -number_of_straps 1 -nets $net
+}
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_cut_rows
+add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE \
