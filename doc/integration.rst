@@ -94,8 +94,8 @@ on a disagreement (bad inputs in ``tests/cases``). Their logs are in
      - each bit of ``bist_fail``: level, macro instance, master, words and
        bits (from its Liberty view), engine, algorithm (March C-), the
        macro's accesses, its engine's cycles, and the cycles of the bench
-       run ``bist`` (from its log where the build has one, else from the
-       specification, named in the last column). Each bit is traced through
+       run ``bist``, which ``make handoff`` runs for its log. Each bit is
+       traced through
        the final netlists, register by register, to the macro whose read
        data it checks, and must agree with the interface note's fail map.
    * - ``flat_timing.txt``

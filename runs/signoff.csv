@@ -1,7 +1,8 @@
 name,figure,value
 cpe_slice,bench_bist_cycles,2628
-cpe_slice,bench_cycles,53598
+cpe_slice,bench_cycles,54201
 cpe_slice,bench_events_per_cycle,4
+cpe_slice,bench_grant_latency_cycles,6
 cpe_slice,bench_pool_allocs_per_cycle,1
 cpe_slice,bench_pool_frees_per_cycle,1
 cpe_slice,bench_slice_events_per_cycle,1
@@ -12,7 +13,7 @@ cpe_slice,excepted_endpoints,0
 cpe_slice,exceptions,3
 cpe_slice,hold_slack_ns,0.009716
 cpe_slice,period_ns,1.176
-cpe_slice,power_mw,25.2752
+cpe_slice,power_mw,25.527
 cpe_slice,setup_slack_ns,0.146972
 cpe_slice,synth_cells,12541
 cpe_slice,timed_endpoints,25911
