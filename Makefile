@@ -300,13 +300,16 @@ checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP
 # Every level from its sources to GDS and its hand-off views, then each
 # level's whole sign-off run and the project's own checks, one after the
 # other, since the top's run takes most of the machine's memory. The first
-# level that is not SIGNOFF PASS stops the target.
+# level that is not SIGNOFF PASS stops the target. SIGNOFF_FLAGS passes
+# more options to each run: a release takes --release, for the release
+# bars, and --record, to write its figures to runs/signoff.csv.
 SIGNOFF_LOG_DIR := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 signoff: handoff ir
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml 2>&1 | tee $(SIGNOFF_LOG_DIR)/$$level.log; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/$$level.log; \
 	  if ! tail -1 $(SIGNOFF_LOG_DIR)/$$level.log | grep -q '^SIGNOFF PASS'; then \
 	    echo "make signoff: $$level is not signed off, see $(SIGNOFF_LOG_DIR)/$$level.log"; exit 1; \
 	  fi; \

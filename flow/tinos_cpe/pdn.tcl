@@ -54,6 +54,7 @@ foreach k {0 1 2 3} net {VDD VSS VDD VSS} {
 foreach k {-1.5 -0.5 0.5 1.5} net {VSS VDD VSS VDD} {
   lappend band_straps $net [expr {$slice_height / 2 + $k * $band_pitch}]
 }
+
 # Stripes of the slice grid take the place of the core's over the
 # slices, so the mesh is drawn again there to keep its stacks onto the pins.
 add_pdn_stripe -grid slices -layer M8 -width $mesh_width -spacing $mesh_spacing \
