@@ -302,7 +302,8 @@ checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP
 # other, since the top's run takes most of the machine's memory. The first
 # level that is not SIGNOFF PASS stops the target. SIGNOFF_FLAGS passes
 # more options to each run: a release takes --release, for the release
-# bars, and --record, to write its figures to runs/signoff.csv.
+# bars, under which the figures must lie near those of runs/signoff.csv,
+# which a run of its own with --record writes beforehand.
 SIGNOFF_LOG_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
