@@ -19,20 +19,22 @@ cpe_slice,synth_cells,12541
 cpe_slice,timed_endpoints,25911
 cpe_slice,wire_length_um,108484
 tinos_cpe,bench_bist_cycles,2628
-tinos_cpe,bench_cycles,53598
+tinos_cpe,bench_cycles,54201
 tinos_cpe,bench_events_per_cycle,4
+tinos_cpe,bench_grant_latency_cycles,6
 tinos_cpe,bench_pool_allocs_per_cycle,1
 tinos_cpe,bench_pool_frees_per_cycle,1
 tinos_cpe,bench_slice_events_per_cycle,1
-tinos_cpe,cell_area_um2,8992.38
+tinos_cpe,cell_area_um2,8895.97
 tinos_cpe,core_area_um2,37126.7
 tinos_cpe,die_area_um2,46621
 tinos_cpe,excepted_endpoints,108
 tinos_cpe,exceptions,9
-tinos_cpe,hold_slack_ns,0.00757
+tinos_cpe,hold_slack_ns,0.008556
 tinos_cpe,max_delays_ns,1.176
 tinos_cpe,period_ns,1.176
-tinos_cpe,setup_slack_ns,0.113088
+tinos_cpe,power_mw,159.406
+tinos_cpe,setup_slack_ns,0.130357
 tinos_cpe,synth_cells,41608
 tinos_cpe,timed_endpoints,87389
-tinos_cpe,wire_length_um,621886
+tinos_cpe,wire_length_um,621958
