@@ -524,3 +524,44 @@ area for a synthesis run.
      - 0
      - 8,992.4
      - ``r26_floor_history_and_signoff.rst``
+   * - R27
+     - ``tinos_cpe``
+     - power and IR alone on the R26 layout, FAIL on IR; with the slice
+       feed bands, power, IR, slack and electrical alone, PASS
+     - 120.1
+     - 0
+     - 8.7
+     - not read
+     - not run
+     - not read
+     - ``r27_slice_feed_bands.rst``
+   * - R27
+     - ``cpe_slice``
+     - sign-off on the unchanged layout, PASS
+     - 147.0
+     - 0
+     - 9.7
+     - 0 (0)
+     - 0
+     - 2,503.5
+     - ``r27_slice_feed_bands.rst``
+   * - R28
+     - ``cpe_slice``
+     - release 1.0 from a clean clone, sign-off with the release bars, PASS
+     - 147.0
+     - 0
+     - 9.7
+     - 0 (0)
+     - 0
+     - 2,503.5
+     - ``r28_release_1_0.rst``
+   * - R28
+     - ``tinos_cpe``
+     - release 1.0 from a clean clone, sign-off with the release bars, PASS
+     - 130.4
+     - 0
+     - 8.6
+     - 0 (7)
+     - 0
+     - 8,896.0
+     - ``r28_release_1_0.rst``
