@@ -111,15 +111,16 @@ cells inside the copy less the late arrival of ``clk`` at the copy's
 registers (their mean); for an output, the next edge's early arrival, less
 the setup uncertainty, less the required time at the cell that drives the
 pin. Both include the few um of wire inside the copy, so they are on the
-safe side. On the layouts of R20 to R26 (``make handoff``), all four
-copies face the pool in the slice's order (``u_slice0`` and ``u_slice1`` R0
-facing east, ``u_slice2`` and ``u_slice3`` MY facing west), and every group
-keeps within its budget at SS and FF in every mode. The largest functional delay is
-498.9 ps (``u_slice0``, ``desc_valid``). The scan ports come nearest in
-``func`` and ``mbist``, 775.8 ps at ``u_slice2`` ``scan_in[1]``, since
+safe side. On the layouts of release 1.0 (run R28), all four copies face
+the pool in the slice's order (``u_slice0`` and ``u_slice1`` R0 facing
+east, ``u_slice2`` and ``u_slice3`` MY facing west), and every group keeps
+within its budget at SS and FF in every mode. The largest functional delay
+is 491.3 ps (``u_slice0``, ``desc_valid``). The scan ports come nearest in
+``func`` and ``mbist``, 775.5 ps at ``u_slice2`` ``scan_out[2]``, since
 their paths run to the block's scan pins at the west end and carry the
 top's own 40% port delay; they carry no data outside ``shift``. The least
-hold delay is 12.8 ps, at FF.
+hold delay is 9.8 ps, at FF (``u_slice2``, ``free_handle[26]``, in
+``shift``).
 
 What the chip must give the block
 ---------------------------------
@@ -134,7 +135,7 @@ What the chip must give the block
    * - ``clk``
      - 1,176 ps (850 MHz) in ``func`` and ``mbist``, 10 ns in ``shift``, at
        the ``clk`` pin in the middle of the north edge (M7). The stream port
-       registers see it 395, 291 and 231 ps later at SS, TT and FF on
+       registers see it 372, 272 and 215 ps later at SS, TT and FF on
        average, and the stream budgets count from the mean arrival at the
        block's registers, so the chip balances the transport and DMA
        registers against it (the Liberty views hold the arcs from the
@@ -154,17 +155,18 @@ What the chip must give the block
        ports open at edge 143.
      - Resets
    * - supply on M9
-     - ``VDD`` and ``VSS``, 0.7 V, 23 vertical straps each, 1.6 um wide at a
-       pitch of 21.6 um over the full height; every strap fed, as the drop
-       figures take each one as a source along its length. 163.7 mW
-       vectorless at TT.
+     - ``VDD`` and ``VSS``, 0.7 V, each 23 vertical straps 1.6 um wide at a
+       pitch of 21.6 um over the full height and 3 more over the core's
+       height; every strap fed, as the drop figures take each pin shape as
+       a source. 159.4 mW at TT with the workload's activity (sign-off,
+       R28).
      - Supply
    * - IR share
-     - the block takes 1.91% of ``VDD`` and 1.65% of ``VSS`` (static, TT)
-       from its M9 straps to its cells, of the 3% a rail it is allowed. The
-       chip's grid and bumps are not in these figures: counted to the cells,
-       the block leaves the chip 1.09% on ``VDD`` and 1.35% on ``VSS`` of
-       the 3%. The specification sets no chip share of its own.
+     - the block takes up to 1.88% of ``VDD`` and 1.61% of ``VSS``
+       (static, TT) from its M9 straps to its cells, of the 3% a rail it
+       is allowed, so that counted to the cells it leaves the chip's grid
+       and bumps 1.12% on ``VDD`` and 1.39% on ``VSS``. The specification
+       sets no chip share of its own; this split is the project's.
      - Supply
    * - test controller
      - ``tck`` at 50 MHz, asynchronous to ``clk``. ``bist_start`` (a level,
@@ -197,8 +199,10 @@ no chip wire may cross it.
 Supply
 ------
 
-``VDD`` and ``VSS`` are 23 vertical M9 straps each, 1.6 um wide at a pitch
-of 21.6 um, over the full height of the block. The supply is 0.7 V.
+``VDD`` and ``VSS`` are each 23 vertical M9 straps, 1.6 um wide at a pitch
+of 21.6 um over the full height of the block, and 3 more of the same width
+over the core's height (90.2 um): 26 pin straps a net in the LEF. The
+supply is 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -206,29 +210,29 @@ of 21.6 um, over the full height of the block. The supply is 0.7 V.
    * - figure
      - value
      - source
-   * - power of the block, vectorless at the typical corner
-     - 163.7 mW, of which 22.2 mW a slice
-     - IR budget run (R16), on the layout of R22
-   * - power of one slice with the workload's activity
-     - 25.5 mW
-     - slice sign-off (R22)
-   * - power of the top's own cells with the workload's activity
-     - 39.4 mW, of which 28.3 mW in its six register files; 141.6 mW with
-       four slices at 25.5 mW
-     - instance table of the sign-off command's stopped power check of the
-       top (R24), not a signed-off figure
-   * - static drop, top level
-     - 1.35% on ``VDD``, 1.23% on ``VSS``
-     - IR budget run (R16)
+   * - power of the block at TT, workload activity
+     - 159.4 mW: 11.0 mW in the top's standard cells, 102.1 mW in the four
+       slices at 25.5 mW each, 46.3 mW in the six register files
+     - top sign-off (R28)
+   * - power of the block, vectorless at TT
+     - 163.9 mW, of which 22.2 mW a slice
+     - IR budget run (R28)
+   * - static drop, each level
+     - slice 0.436% on ``VDD``, 0.350% on ``VSS``; top 1.008% and 1.007%,
+       against 1.5% a level
+     - sign-off of each level (R28)
    * - static drop, slice and top added
-     - 1.91% on ``VDD``, 1.65% on ``VSS``, against 3%
-     - IR budget run (R16)
+     - 1.880% on ``VDD``, 1.606% on ``VSS``, against 3%
+     - IR budget run (R28)
 
-Both drops take every M9 strap as a source along its whole length, so
-they assume that the chip's grid feeds each strap of the block. The drop
-of the chip's own grid and bumps comes on top of them. The sign-off
-command's power and IR checks of the top do not run on this hierarchy
-(``signoff/pending``).
+The sign-off's drop takes every pin shape of a net as a source; the IR
+budget run takes every M9 strap as a source along its length, with the
+extraction rules' resistance on M8 and M9, and adds the two levels' own
+analyses, which the sign-off does not. Both assume that the chip's grid
+feeds each strap of the block; the drop of the chip's own grid and bumps
+comes on top of them. The top's drop is worst at the pool's free-list
+macros; at each slice, bands of M8 straps feed the slice's M5 pins at
+their ends and middle (run R27).
 
 Clocks
 ------
@@ -236,9 +240,9 @@ Clocks
 - ``clk``: 1,176 ps (850 MHz) in ``func`` and ``mbist``, 10 ns in
   ``shift``. The block was closed with 35 ps of setup and 8 ps of hold
   uncertainty and 5% OCV. Its insertion delay from the ``clk`` pin to the
-  296 stream port registers is 395 ps at SS, 291 ps at TT and 231 ps at FF
-  on average, with 9.1 to 9.8 ps of skew among them; over all registers
-  the skew is 36.3 ps (top sign-off, R22).
+  296 stream port registers is 372 ps at SS, 272 ps at TT and 215 ps at FF
+  on average, with 13.5 to 13.9 ps of skew among them; over all registers
+  the skew is 32.1 ps (top sign-off, R28).
 - ``tck``: 20 ns (50 MHz), asynchronous to ``clk``. It meets ``clk`` only
   through synchronizers (specification, section Clocks and resets).
 
@@ -294,7 +298,7 @@ Test
 ----
 
 - Scan: 37 chains, 5 in each slice and 17 in the top, of 710 to 722 flops
-  (scan shift script, R16). Slice ``s`` chain ``k`` uses ``scan_in[5s + k]``
+  (scan shift script, R28). Slice ``s`` chain ``k`` uses ``scan_in[5s + k]``
   and ``scan_out[5s + k]``; top chain ``m`` uses ``scan_in[20 + m]`` and
   ``scan_out[20 + m]``. Scan flops are mux-D flops with ``scan_en`` as shift
   enable, and ``scan_mode`` high for the whole test; in ``scan_mode`` each
@@ -314,7 +318,5 @@ Test
 Open items
 ----------
 
-The block is not signed off as a whole: the top's sign-off is open on its
-power and IR checks, which the sign-off command cannot run on this
-hierarchy, and the project's figures above stand in. The README lists
-every open item.
+Release 1.0 is signed off at both levels (run R28). The README lists what
+the checks leave out.
