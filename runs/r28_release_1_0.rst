@@ -207,3 +207,9 @@ gives 163.9 mW vectorless at TT: 57.2 mW in the top's cells at the
 analysis tool's default activity and 106.7 mW in its macros, among them
 each slice at the 22.2 mW of the slice's own vectorless run. The two
 totals come close only by chance, as R27 says.
+
+CI
+--
+
+CI (``.ci/run``) from a clean clone at 01f82e0, with an empty home folder
+and the machine otherwise idle, passed in 321 s.
