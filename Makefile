@@ -280,8 +280,8 @@ ci: ci-flow ci-floorplan bench-fourstate xcheck prove prove-mutants ci-signoff
 # The targets that sign-off does not measure, each judged by its own
 # script on the routed levels: flat timing across both levels at SS and
 # FF, the SLVT share, macro slack, clock and port skew, the scan shift
-# through all chains with every flop in the hand-off's order, and unknown
-# outputs after reset.
+# through all chains with every flop in the hand-off's order, unknown
+# outputs after reset, and the top's floorplan (the slice's is in CI).
 checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP) $(SCAN_FLOPS)
 	@mkdir -p $(CHECK_DIR)
 	status=0; \
@@ -294,6 +294,8 @@ checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP
 	python3 scripts/scan_shift.py tinos_cpe $(SCAN_MAP) $(BUILD)/tinos_cpe/final.v $(BUILD)/cpe_slice/final.v \
 	  --flops $(SCAN_FLOPS) --out $(CHECK_DIR)/scan || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	LEVEL=tinos_cpe SLICE_DEF=$(BUILD)/cpe_slice/5_scan.def PLACED_DEF=$(BUILD)/tinos_cpe/5_scan.def \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
 # SIGN-OFF
