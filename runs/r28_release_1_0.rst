@@ -213,3 +213,13 @@ CI
 
 CI (``.ci/run``) from a clean clone at 01f82e0, with an empty home folder
 and the machine otherwise idle, passed in 321 s.
+
+After the release
+-----------------
+
+The top's floorplan check was then added to ``make checks``, and seen to
+fail once on a bad input (``tests/cases/floorplan/slice1_moved_east.awk``,
+``u_slice1`` moved 10 um east in a copy of the placed DEF): the channel from
+``u_slice0`` read 21.664 um against 12 um and 3,544 cells lay in the
+slice's keep-out, ``misses: 2``, exit 1. ``make checks`` on the release's
+build, with the check added, passed every script with ``misses: 0``.
