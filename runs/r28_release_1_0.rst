@@ -223,3 +223,6 @@ fail once on a bad input (``tests/cases/floorplan/slice1_moved_east.awk``,
 ``u_slice0`` read 21.664 um against 12 um and 3,544 cells lay in the
 slice's keep-out, ``misses: 2``, exit 1. ``make checks`` on the release's
 build, with the check added, passed every script with ``misses: 0``.
+
+CI from a clean clone at b756469, with an empty home folder and the machine
+otherwise idle, passed in 283 s.
