@@ -119,7 +119,8 @@ $(foreach level,$(LEVELS),$(eval $(call layout_stages,$(level))))
 # and every flop of each chain in shift order.
 SCAN_MAP := $(BUILD)/handoff/scan_chains.tsv
 SCAN_FLOPS := $(BUILD)/handoff/scan_flops.tsv
-$(SCAN_MAP) $(SCAN_FLOPS) &: $(BUILD)/cpe_slice/5_scan.stamp $(BUILD)/tinos_cpe/5_scan.stamp scripts/scan_chain_map.tcl rtl/cpe_pkg.sv
+$(SCAN_MAP) $(SCAN_FLOPS) &: $(BUILD)/cpe_slice/5_scan.stamp $(BUILD)/tinos_cpe/5_scan.stamp scripts/scan_chain_map.tcl scripts/tsv.tcl \
+		rtl/cpe_pkg.sv
 	@mkdir -p $(@D)
 	tclsh scripts/scan_chain_map.tcl $(BUILD)/cpe_slice/scan/chains.tsv $(BUILD)/tinos_cpe/scan/chains.tsv $(SCAN_MAP) $(SCAN_FLOPS)
 
@@ -189,7 +190,7 @@ $(CHECK_DIR)/flat_timing_tinos_cpe_%.txt $(CHECK_DIR)/flat_timing_tinos_cpe_%_po
 	  || { tail -20 $(CHECK_DIR)/flat_timing_tinos_cpe_$*.log; exit 1; }
 	@tail -1 $(CHECK_DIR)/flat_timing_tinos_cpe_$*.log
 
-$(SLICE_PLACEMENTS): $(SLICE_PINS) $(FLAT_PORTS) $(BUILD)/tinos_cpe/12_finish.stamp scripts/slice_placements.tcl
+$(SLICE_PLACEMENTS): $(SLICE_PINS) $(FLAT_PORTS) $(BUILD)/tinos_cpe/12_finish.stamp scripts/slice_placements.tcl scripts/tsv.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	TOP_DB=$(BUILD)/tinos_cpe/final.odb SLICE_PINS=$(SLICE_PINS) FLAT_PORTS="$(FLAT_PORTS)" PLACEMENTS_OUT=$@ \
 	  $(call layout,scripts/slice_placements.tcl) > $(HANDOFF_LOGS)/slice_placements.log 2>&1 \

@@ -5,23 +5,10 @@
 # chains.tsv.
 lassign $argv slice_file top_file out_file flops_file
 
-proc read_chains {path} {
-  set file [open $path]
-  set header [split [gets $file] "\t"]
-  set rows {}
-  while {[gets $file line] >= 0} {
-    set row {}
-    foreach key $header value [split $line "\t"] {
-      dict set row $key $value
-    }
-    lappend rows $row
-  }
-  close $file
-  return $rows
-}
+source [file join [file dirname [info script]] tsv.tcl]
 
-set slice_chains [read_chains $slice_file]
-set top_chains [read_chains $top_file]
+set slice_chains [read_tsv $slice_file]
+set top_chains [read_tsv $top_file]
 set slices 4
 set per_slice [llength $slice_chains]
 
@@ -52,7 +39,7 @@ close $out
 if {$flops_file ne ""} {
   set level_flops [dict create]
   foreach {level file} [list cpe_slice $slice_file tinos_cpe $top_file] {
-    foreach row [read_chains [file join [file dirname $file] flops.tsv]] {
+    foreach row [read_tsv [file join [file dirname $file] flops.tsv]] {
       dict lappend level_flops $level [list [dict get $row chain] [dict get $row position] [dict get $row flop] [dict get $row inverted]]
     }
   }
@@ -74,7 +61,7 @@ if {$flops_file ne ""} {
   }
   close $out
   # Each chain's flops must number its length in the chain map.
-  foreach row [read_chains $out_file] {
+  foreach row [read_tsv $out_file] {
     set port [dict get $row chain]
     set found [expr {[dict exists $counts $port] ? [dict get $counts $port] : 0}]
     if {$found != [dict get $row length]} {

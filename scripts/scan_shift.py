@@ -359,20 +359,28 @@ def flop_label(flop):
 # CHAIN MAP
 # Either the chains of one level as stitched, or the map of the whole block.
 
-def read_chain_map(path):
+def read_table(path, columns):
+    """The rows of a tab-separated table with a header line, each as
+    (line number, line, {column: field}); every row has every column."""
     lines = Path(path).read_text().splitlines()
     if not lines:
         raise CheckError(f"{path} is empty")
     header = lines[0].split("\t")
-    for column in ("chain", "length", "inverting"):
+    for column in columns:
         if column not in header:
             raise CheckError(f"{path} has no column '{column}'")
-    chains = {}
+    rows = []
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         if len(fields) != len(header):
             raise CheckError(f"{path}:{number}: {len(fields)} fields, {len(header)} expected")
-        row = dict(zip(header, fields))
+        rows.append((number, line, dict(zip(header, fields))))
+    return rows
+
+
+def read_chain_map(path):
+    chains = {}
+    for number, line, row in read_table(path, ("chain", "length", "inverting")):
         if row["inverting"] not in ("yes", "no") or not row["length"].isdigit() or not row["chain"].isdigit():
             raise CheckError(f"{path}:{number}: cannot read '{line}'")
         chains[int(row["chain"])] = row
@@ -384,17 +392,9 @@ def read_chain_map(path):
 # Every flop of every chain in shift order (the hand-off's scan_flops.tsv):
 # for each chain, its flops from position 1, next to scan_in.
 def read_flop_order(path):
-    lines = Path(path).read_text().splitlines()
-    if not lines:
-        raise CheckError(f"{path} is empty")
-    header = lines[0].split("\t")
-    for column in ("chain", "position", "flop"):
-        if column not in header:
-            raise CheckError(f"{path} has no column '{column}'")
     chains = {}
-    for number, line in enumerate(lines[1:], 2):
-        row = dict(zip(header, line.split("\t")))
-        if not row.get("chain", "").isdigit() or not row.get("position", "").isdigit():
+    for number, line, row in read_table(path, ("chain", "position", "flop")):
+        if not row["chain"].isdigit() or not row["position"].isdigit():
             raise CheckError(f"{path}:{number}: cannot read '{line}'")
         chains.setdefault(int(row["chain"]), {})[int(row["position"])] = row["flop"]
     order = {}

@@ -19,20 +19,12 @@ proc cannot_run {message} {
   exit 2
 }
 
+source [file join [file dirname [info script]] tsv.tcl]
+
 proc read_table {path} {
-  if {[catch {open $path} stream]} {
+  if {[catch {read_tsv $path} rows]} {
     cannot_run "cannot read $path"
   }
-  set header [split [gets $stream] "\t"]
-  set rows {}
-  while {[gets $stream line] >= 0} {
-    set row {}
-    foreach key $header value [split $line "\t"] {
-      dict set row $key $value
-    }
-    lappend rows $row
-  }
-  close $stream
   return $rows
 }
 
