@@ -283,12 +283,12 @@ ci: ci-flow ci-floorplan bench-fourstate xcheck prove prove-mutants ci-signoff
 # FF, the SLVT share, macro slack, clock and port skew, the scan shift
 # through all chains with every flop in the hand-off's order, unknown
 # outputs after reset, and the top's floorplan (the slice's is in CI).
+# The flat runs are the hand-off's, made once; a failed one leaves no
+# report, so it runs again. Every script runs even when one fails.
 checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP) $(SCAN_FLOPS)
 	@mkdir -p $(CHECK_DIR)
 	status=0; \
-	for corner in SS FF; do \
-	  CORNER=$$corner CHECK_DIR=$(CHECK_DIR) $(call layout,scripts/flat_timing.tcl) || status=1; \
-	done; \
+	$(MAKE) --no-print-directory $(FLAT_REPORTS) || status=1; \
 	CHECK_DIR=$(CHECK_DIR) $(call layout,scripts/slvt_share.tcl) || status=1; \
 	CHECK_DIR=$(CHECK_DIR) $(call layout,scripts/macro_slack.tcl) || status=1; \
 	CHECK_DIR=$(CHECK_DIR) $(call layout,scripts/clock_report.tcl) || status=1; \
