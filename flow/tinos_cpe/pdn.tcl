@@ -43,8 +43,9 @@ define_pdn_grid -name slices -macro -cells cpe_slice -voltage_domains CORE
 # dominated the top's drop. Bands of narrow M8 straps over each slice, VDD
 # and VSS in turn, feed every pin close to both of its ends and to its
 # middle. They are narrow enough for the short spacing of the M8 rules.
-set slice_box [[[ord::get_db_block] findInst u_slice0] getBBox]
-set slice_height [expr {[$slice_box dy] / 1000.0}]
+set block [ord::get_db_block]
+set slice_box [[$block findInst u_slice0] getBBox]
+set slice_height [expr {double([$slice_box dy]) / [$block getDbUnitsPerMicron]}]
 set band_pitch [expr {$band_width + $band_spacing}]
 set band_straps [list]
 foreach k {0 1 2 3} net {VDD VSS VDD VSS} {
