@@ -226,3 +226,12 @@ build, with the check added, passed every script with ``misses: 0``.
 
 CI from a clean clone at b756469, with an empty home folder and the machine
 otherwise idle, passed in 283 s.
+
+Later tidying, on the release's build: the scripts' table readers were
+shared (the hand-off's scan chains, flop list, slice placements and flat
+timing report came out byte for byte as before, and the scan and placement
+bad inputs failed as listed); ``make checks`` takes the flat runs from the
+hand-off's rule instead of running them again; and the top's grid takes
+the slice height from the database's units, for which the power grid stage
+wrote the same DEF byte for byte. None of it changes a layout or a figure
+of this run.
