@@ -70,10 +70,10 @@ $(call layout_stage,$(1),4_global,3_pdn,flow/lib/global_place.tcl)
 $(call layout_stage,$(1),5_scan,4_global,flow/lib/scan_stitch.tcl,flow/lib/scan.tcl rtl/cpe_pkg.sv)
 $(call layout_stage,$(1),6_detail,5_scan,flow/lib/detail_place.tcl)
 $(call layout_stage,$(1),7_repair,6_detail,flow/lib/repair.tcl)
-$(call layout_stage,$(1),8_clock,7_repair,flow/lib/clock_tree.tcl,flow/lib/clock.tcl)
-$(call layout_stage,$(1),9_hold,8_clock,flow/lib/hold.tcl)
-$(call layout_stage,$(1),10_route,9_hold,flow/lib/route.tcl)
-$(call layout_stage,$(1),11_eco,10_route,flow/lib/eco.tcl)
+$(call layout_stage,$(1),8_clock,7_repair,flow/lib/clock_tree.tcl,flow/lib/clock.tcl flow/$(1)/clock.tcl)
+$(call layout_stage,$(1),9_hold,8_clock,flow/lib/hold.tcl,flow/$(1)/clock.tcl)
+$(call layout_stage,$(1),10_route,9_hold,flow/lib/route.tcl,flow/$(1)/clock.tcl)
+$(call layout_stage,$(1),11_eco,10_route,flow/lib/eco.tcl,flow/$(1)/eco.tcl)
 $(call layout_stage,$(1),12_finish,11_eco,flow/lib/finish.tcl,flow/lib/gds_merge.py $(BLOCK_GDS_$(1)))
 $(foreach corner,$(VIEW_CORNERS),$(call stage,$(1),views_$(corner),$(BUILD)/$(1)/12_finish.stamp $(call flow_setup,$(1)) flow/lib/views.tcl constraints/$(1).views.sdc,\
 	$(BUILD)/$(1)/final.odb $(call flow_setup,$(1)) flow/lib/views.tcl constraints/$(1).views.sdc,\
@@ -246,7 +246,7 @@ ci-signoff:
 # The placed and stitched slice against the floorplan and scan targets.
 ci-floorplan: $(BUILD)/cpe_slice/5_scan.stamp
 	LEVEL=cpe_slice PLACED_DEF=$(BUILD)/cpe_slice/5_scan.def FLOORPLAN_DEF=$(BUILD)/cpe_slice/2_floorplan.def \
-	  openroad -exit -no_splash scripts/check_floorplan.tcl
+	  $(call layout,scripts/check_floorplan.tcl)
 
 # FUNCTIONAL CHECKS
 # The bench's runs are the +test= words of the top level's design description.
@@ -296,7 +296,7 @@ checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP
 	  --flops $(SCAN_FLOPS) --out $(CHECK_DIR)/scan || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	LEVEL=tinos_cpe SLICE_DEF=$(BUILD)/cpe_slice/5_scan.def PLACED_DEF=$(BUILD)/tinos_cpe/5_scan.def \
-	  openroad -exit -no_splash scripts/check_floorplan.tcl || status=1; \
+	  $(call layout,scripts/check_floorplan.tcl) || status=1; \
 	exit $$status
 
 # SIGN-OFF

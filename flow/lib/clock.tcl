@@ -67,14 +67,13 @@ proc net_driver {net} {
 }
 
 # Each SRAM gets a clock buffer of its own beside the register leaf buffer
-# that stands nearest to its clock pins, fed from the net one level above
-# that leaf, so that its clock arrives with the leaf's registers despite
-# its heavier load. Hung on the leaf net itself,
+# that stands nearest to its clock pins, fed from the net the given number
+# of buffers above that leaf buffer, so that its clock arrives with the
+# leaf's registers despite its heavier load. Hung on the leaf net itself,
 # the SRAM pins slowed the leaf's edges past the slew limit, and a buffer
 # beside the SRAM, at the end of a long input wire, clocked it 70 ps after
-# the registers. Each clock pin of these SRAMs loads 25 fF, so the buffer
-# is the tree's largest.
-proc attach_macro_clocks {block detached buffer_master} {
+# the registers.
+proc attach_macro_clocks {block detached buffer_master feed_levels} {
   set pins_of [dict create]
   foreach item $detached {
     lassign $item inst_name pin net_name
@@ -107,8 +106,11 @@ proc attach_macro_clocks {block detached buffer_master} {
       error "no register leaf below [dict get $root_of $inst_name] for $inst_name"
     }
     set feed [[$leaf findITerm A] getNet]
-    set parent [net_driver $feed]
-    if {$parent ne "NULL" && [string match BUF* [[$parent getMaster] getName]]} {
+    for {set level 0} {$level < $feed_levels} {incr level} {
+      set parent [net_driver $feed]
+      if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+        break
+      }
       set feed [[$parent findITerm A] getNet]
     }
     set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$index"]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] .. $::env(LEVEL) clock.tcl]
 
 load_stage 7_repair
 set block [ord::get_db_block]
@@ -15,7 +16,7 @@ set clock_tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffe
 run_hook clock_tree
 clock_tree_synthesis {*}$clock_tree_options
 
-set attached [attach_macro_clocks $block $macro_clocks [lindex $clock_buffers end]]
+set attached [attach_macro_clocks $block $macro_clocks $macro_clock_buffer $macro_clock_feed_levels]
 foreach item $attached {
   puts [format "macro clock %s (%s) beside leaf %s, %.1f um away" {*}$item]
 }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. $::env(LEVEL) eco.tcl]
 
 set ::clock_tree_built 1
 load_stage 10_route
@@ -9,18 +10,13 @@ extract_routed_parasitics $build_dir/11_eco.spef
 report_stage_timing 11_eco_before
 
 # REPAIR ROUND
-# Only a layout that misses setup, a slew or load limit, or the hold floor
-# on its extracted wires is changed. Sign-off read the slice's hold 2 ps
-# below the flow's, so hold is kept a few ps clear of zero. The repair
-# buffers and resizes in place, and the router then mends the touched nets
-# alone.
-set misses [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_floor
-  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
-if {$misses} {
+# The repair buffers and resizes in place, and the router then mends the
+# touched nets alone.
+if {[layout_misses $eco_repair_on $eco_hold_floor]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -190,3 +190,23 @@ proc snap_up {value pitch} {
 proc port_names {patterns} {
   return [lmap port [get_ports $patterns] {get_name $port}]
 }
+
+# Whether the timed layout misses any of the named checks: setup, hold
+# (against the floor, in ps), slew or capacitance.
+proc layout_misses {checks hold_floor} {
+  set misses 0
+  foreach check $checks {
+    switch $check {
+      setup {set missed [expr {[sta::worst_slack -max] < 0}]}
+      hold {set missed [expr {[sta::worst_slack -min] < $hold_floor}]}
+      slew {set missed [expr {[sta::max_slew_violation_count] > 0}]}
+      capacitance {set missed [expr {[sta::max_capacitance_violation_count] > 0}]}
+      default {error "unknown repair check $check"}
+    }
+    if {$missed} {
+      puts "layout misses $check"
+      set misses 1
+    }
+  }
+  return $misses
+}

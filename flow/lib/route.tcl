@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. $::env(LEVEL) clock.tcl]
 
 set ::clock_tree_built 1
 load_stage 9_hold

@@ -80,16 +80,6 @@ set scan_head_clock {u_tck_clock_mux.u_mux Y}
 set sync_first_stage {\.stage1(\[[0-9]+\])?\$}
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
-# CLOCK TREE
-set clock_wire_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew 30                      ;# ps
-set macro_clock_pins {clk rclk wclk}
-set hold_margin 10                         ;# ps, at FF
-set hold_cells {HB*xp67_ASAP7_75t_L}
-set eco_hold_floor 5                         ;# ps, at FF on extracted wires
-
 # ROUTING
 # Share of each layer's tracks that global routing leaves to pin access
 # and the detailed router.
