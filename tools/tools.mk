@@ -5,7 +5,10 @@ EQCHECK ?= eqcheck
 
 SIGNOFF_SDC_DIR := /opt/signoff
 SYNTH_SCRIPT := tools/synth.tcl
-FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+# The netlist change of a functional ECO is read by the ECO's stages alone,
+# so it is kept out of the hooks that every stage hashes.
+ECO_HOOK_FILES := tools/hooks/netlist_change.tcl
+FLOW_HOOK_FILES := $(filter-out $(ECO_HOOK_FILES),$(wildcard tools/hooks/*.tcl))
 EQUIVALENCE_FILES := tools/equivalence.yaml tools/equivalence.sh
 export FLOW_HOOKS := $(CURDIR)/tools/hooks
 
@@ -17,10 +20,11 @@ $(TOOL_VERSIONS): FORCE
 	@{ $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version; } 2>&1 | grep -v generated-by > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-#   $(call synthesize,LEVEL)
-synthesize = SYNTH_CONFIG=flow/$(1)/config.tcl SYNTH_SOURCES="$(SOURCES_$(1))" \
-	SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_OUT=$(BUILD)/$(1)/synth \
-	$(GATESYN) $(SYNTH_SCRIPT) && cp $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth.v
+#   $(call synthesize,LEVEL[,SOURCES,FOLDER])
+# The level's own sources into its own build folder, unless others are given.
+synthesize = SYNTH_CONFIG=flow/$(1)/config.tcl SYNTH_SOURCES="$(or $(2),$(SOURCES_$(1)))" \
+	SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_OUT=$(or $(3),$(BUILD)/$(1))/synth \
+	$(GATESYN) $(SYNTH_SCRIPT) && cp $(or $(3),$(BUILD)/$(1))/synth/$(1).v $(or $(3),$(BUILD)/$(1))/synth.v
 
 #   $(call layout,SCRIPT)
 layout = $(LAYPNR) -exit $(1)
