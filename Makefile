@@ -6,7 +6,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
 
 STAGE_TARGETS := synth floorplan pdn global scan place clock route final views ir handoff
-.PHONY: all ci ci-flow ci-signoff ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-floorplan bench bench-fourstate xcheck prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
+.PHONY: all eco eco-sources eco-bench handoff-eco checks-eco eco-hold ci ci-flow ci-signoff ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-floorplan bench bench-fourstate xcheck prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
 	$(foreach level,$(LEVELS),$(foreach target,$(STAGE_TARGETS),$(target)-$(level)))
 .DELETE_ON_ERROR:
 
@@ -34,19 +34,20 @@ flow_setup = flow/$(1)/config.tcl $(FLOW_LIB) $(call MODE_SDCS,$(1)) \
 # A stage is redone when the content of its inputs changes, whatever their
 # dates: its stamp holds the hash of everything it read, its own script and
 # the previous stage's database included.
-#   $(call stage,LEVEL,STAGE,PREREQUISITES,HASHED FILES,COMMAND)
+#   $(call stage,LEVEL,STAGE,PREREQUISITES,HASHED FILES,COMMAND[,FOLDER])
+# FOLDER, under the build folder, defaults to the level's name.
 define stage
-$(BUILD)/$(1)/$(2).stamp: $(3) $(TOOL_VERSIONS) FORCE
-	@mkdir -p $(BUILD)/$(1)/logs
+$(BUILD)/$(or $(6),$(1))/$(2).stamp: $(3) $(TOOL_VERSIONS) FORCE
+	@mkdir -p $(BUILD)/$(or $(6),$(1))/logs
 	@hash=$$$$(cat $(4) $(TOOL_VERSIONS) | sha256sum | cut -c1-64); \
 	if [ -f $$@ ] && [ "$$$$hash" = "$$$$(cat $$@)" ]; then \
-	  echo "$(1) $(2): inputs unchanged"; \
+	  echo "$(or $(6),$(1)) $(2): inputs unchanged"; \
 	else \
-	  echo "$(1) $(2)"; \
+	  echo "$(or $(6),$(1)) $(2)"; \
 	  rm -f $$@; \
-	  export LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)); \
-	  ( $(5) ) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }; \
+	  export LEVEL=$(1) BUILD_DIR=$(BUILD)/$(or $(6),$(1)) SDC_FILE=$(SDC_$(1)); \
+	  ( $(5) ) > $(BUILD)/$(or $(6),$(1))/logs/$(2).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(or $(6),$(1))/logs/$(2).log; echo "$(or $(6),$(1)) $(2) failed, see $(BUILD)/$(or $(6),$(1))/logs/$(2).log"; exit 1; }; \
 	  echo $$$$hash > $$@; \
 	fi
 endef
@@ -135,25 +136,28 @@ ir: $(BUILD)/cpe_slice/ir.stamp $(BUILD)/tinos_cpe/ir.stamp
 # HAND-OFF VIEWS
 # GDS, LEF, netlist, and a Liberty view and a SPEF file for each corner, with
 # the constraints of every mode, under build/handoff/LEVEL.
+#   $(call handoff_views,LEVEL[,FOLDER,OUT])
+# FOLDER, under the build folder, defaults to the level's name, and OUT to
+# build/handoff/LEVEL.
 define handoff_views
-$(BUILD)/handoff/$(1)/.done: $(BUILD)/$(1)/12_finish.stamp $(BUILD)/$(1)/views.stamp $(call MODE_SDCS,$(1)) $(CONSTRAINT_FILES) \
-		flow/lib/handoff_sdc.tcl flow/lib/handoff_constraints.tcl
-	@rm -rf $(BUILD)/handoff/$(1) && mkdir -p $(BUILD)/handoff/$(1)/constraints
-	cp $(BUILD)/$(1)/final.gds $(BUILD)/handoff/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/handoff/$(1)/$(1).lef
-	cp $(BUILD)/$(1)/final.v $(BUILD)/handoff/$(1)/$(1).v
-	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/abstract/$(1)_$(corner).lib $(BUILD)/$(1)/abstract/$(1)_$(corner).spef $(BUILD)/handoff/$(1)/;)
-	cp $(call MODE_SDCS,$(1)) constraints/cpe_common.tcl constraints/$(1).tcl $(BUILD)/handoff/$(1)/constraints/
-	$(foreach mode,$(patsubst constraints/$(1).%.sdc,%,$(call MODE_SDCS,$(1))),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) MODE=$(mode) CORNER=SS \
-	  $(call layout,flow/lib/handoff_sdc.tcl) > $(BUILD)/$(1)/logs/handoff_sdc_$(mode).log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/handoff_sdc_$(mode).log; exit 1; };)
-	tclsh flow/lib/handoff_constraints.tcl $(1) $(BUILD)/$(1) $(BUILD)/handoff/$(1)/constraints
+$(or $(3),$(BUILD)/handoff/$(1))/.done: $(BUILD)/$(or $(2),$(1))/12_finish.stamp $(BUILD)/$(or $(2),$(1))/views.stamp \
+		$(call MODE_SDCS,$(1)) $(CONSTRAINT_FILES) flow/lib/handoff_sdc.tcl flow/lib/handoff_constraints.tcl
+	@rm -rf $(or $(3),$(BUILD)/handoff/$(1)) && mkdir -p $(or $(3),$(BUILD)/handoff/$(1))/constraints
+	cp $(BUILD)/$(or $(2),$(1))/final.gds $(or $(3),$(BUILD)/handoff/$(1))/$(1).gds
+	cp $(BUILD)/$(or $(2),$(1))/abstract/$(1).lef $(or $(3),$(BUILD)/handoff/$(1))/$(1).lef
+	cp $(BUILD)/$(or $(2),$(1))/final.v $(or $(3),$(BUILD)/handoff/$(1))/$(1).v
+	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(or $(2),$(1))/abstract/$(1)_$(corner).lib $(BUILD)/$(or $(2),$(1))/abstract/$(1)_$(corner).spef $(or $(3),$(BUILD)/handoff/$(1))/;)
+	cp $(call MODE_SDCS,$(1)) constraints/cpe_common.tcl constraints/$(1).tcl $(or $(3),$(BUILD)/handoff/$(1))/constraints/
+	$(foreach mode,$(patsubst constraints/$(1).%.sdc,%,$(call MODE_SDCS,$(1))),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(or $(2),$(1)) MODE=$(mode) CORNER=SS \
+	  $(call layout,flow/lib/handoff_sdc.tcl) > $(BUILD)/$(or $(2),$(1))/logs/handoff_sdc_$(mode).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(or $(2),$(1))/logs/handoff_sdc_$(mode).log; exit 1; };)
+	tclsh flow/lib/handoff_constraints.tcl $(1) $(BUILD)/$(or $(2),$(1)) $(or $(3),$(BUILD)/handoff/$(1))/constraints
 	@touch $$@
 
-$(BUILD)/$(1)/views.stamp: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views_$(corner).stamp)
+$(BUILD)/$(or $(2),$(1))/views.stamp: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(or $(2),$(1))/views_$(corner).stamp)
 	@cat $$^ | sha256sum | cut -c1-64 > $$@
 
-handoff-$(1): $(BUILD)/handoff/$(1)/.done
+handoff-$(or $(2),$(1)): $(or $(3),$(BUILD)/handoff/$(1))/.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 
@@ -212,7 +216,86 @@ $(FLAT_TIMING): $(FLAT_REPORTS) scripts/flat_timing_report.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/flat_timing_report.tcl $@ $(FLAT_REPORTS)
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(SCAN_MAP) $(SCAN_FLOPS) $(SLICE_PINS) $(SLICE_PLACEMENTS) $(BIST_MAP) $(FLAT_TIMING)
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-eco $(SCAN_MAP) $(SCAN_FLOPS) $(SLICE_PINS) $(SLICE_PLACEMENTS) $(BIST_MAP) $(FLAT_TIMING)
+
+# ECO SOURCES
+# Release 1.1 is an ECO on release 1.0's routed top. Its RTL, model and
+# bench changes are the patches in eco/, applied in name order to a copy
+# of the sources under build/eco/src, whose bench runs there as it does
+# here. The design description of the copy names the copy's files.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model sim designs
+ECO_DESIGN := $(ECO_DIR)/tinos_cpe.json
+
+$(ECO_SRC)/.done: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) scripts/eco_design.py
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC)/designs/tinos_cpe.json $(ECO_SRC) > $(ECO_DESIGN)
+	@touch $@
+
+eco-sources: $(ECO_SRC)/.done
+
+eco-bench: $(ECO_SRC)/.done
+	@status=0; for run in $(BENCH_RUNS); do $(ECO_SRC)/tb/run.sh $$run verilator || status=1; done; exit $$status
+
+# RELEASE 1.1 BY ECO
+# Release 1.1's top is release 1.0's routed top with the change of eco/
+# made by script, in build/tinos_cpe_eco. The patched RTL is synthesized as
+# the top is, the change between that netlist and the routed database is
+# found (10_patch) and applied to a fresh copy of the database with every
+# start cell locked (11_eco), and the result is finished and viewed as the
+# top is. The slice is release 1.0's.
+ECO_BUILD := $(BUILD)/tinos_cpe_eco
+ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(SOURCES_tinos_cpe))
+ECO_START := $(BUILD)/tinos_cpe/12_finish.odb
+ECO_SCRIPTS := flow/lib/functional_eco.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/tinos_cpe/eco.tcl $(ECO_HOOK_FILES)
+
+$(eval $(call stage,tinos_cpe,1_synth,$(ECO_SRC)/.done $(SDC_tinos_cpe) $(CONSTRAINT_FILES) flow/tinos_cpe/config.tcl flow/lib/libraries.tcl $(SYNTH_SCRIPT),\
+	$(ECO_SOURCES) $(SDC_tinos_cpe) $(CONSTRAINT_FILES) flow/tinos_cpe/config.tcl flow/lib/libraries.tcl $(SYNTH_SCRIPT),\
+	$(call synthesize,tinos_cpe,$(ECO_SOURCES),$(ECO_BUILD)),tinos_cpe_eco))
+$(eval $(call stage,tinos_cpe,10_patch,$(ECO_BUILD)/1_synth.stamp $(BUILD)/tinos_cpe/12_finish.stamp $(BLOCK_VIEWS_tinos_cpe) \
+	$(call flow_setup,tinos_cpe) flow/lib/eco_patch.tcl $(ECO_SCRIPTS),\
+	$(ECO_BUILD)/synth.v $(ECO_START) $(call flow_setup,tinos_cpe) flow/lib/eco_patch.tcl $(ECO_SCRIPTS),\
+	ECO_NETLIST=$(ECO_BUILD)/synth.v $(call layout,flow/lib/eco_patch.tcl),tinos_cpe_eco))
+$(eval $(call stage,tinos_cpe,11_eco,$(ECO_BUILD)/10_patch.stamp $(BUILD)/tinos_cpe/5_scan.stamp $(BLOCK_VIEWS_tinos_cpe) \
+	$(call flow_setup,tinos_cpe) flow/lib/eco_apply.tcl $(ECO_SCRIPTS),\
+	$(ECO_BUILD)/eco_patch.tsv $(ECO_START) $(BUILD)/tinos_cpe/scan/chains.tsv $(BUILD)/tinos_cpe/scan/flops.tsv \
+	$(call flow_setup,tinos_cpe) flow/lib/eco_apply.tcl $(ECO_SCRIPTS),\
+	ECO_PATCH=$(ECO_BUILD)/eco_patch.tsv $(call layout,flow/lib/eco_apply.tcl),tinos_cpe_eco))
+$(eval $(call stage,tinos_cpe,12_finish,$(ECO_BUILD)/11_eco.stamp $(call flow_setup,tinos_cpe) flow/lib/finish.tcl flow/lib/gds_merge.py $(BLOCK_GDS_tinos_cpe),\
+	$(ECO_BUILD)/11_eco.odb $(call flow_setup,tinos_cpe) flow/lib/finish.tcl flow/lib/gds_merge.py $(BLOCK_GDS_tinos_cpe),\
+	$(call layout,flow/lib/finish.tcl),tinos_cpe_eco))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stage,tinos_cpe,views_$(corner),$(ECO_BUILD)/12_finish.stamp \
+	$(call flow_setup,tinos_cpe) flow/lib/views.tcl constraints/tinos_cpe.views.sdc,\
+	$(ECO_BUILD)/final.odb $(call flow_setup,tinos_cpe) flow/lib/views.tcl constraints/tinos_cpe.views.sdc,\
+	CORNER=$(corner) $(call layout,flow/lib/views.tcl),tinos_cpe_eco)))
+$(eval $(call stage,tinos_cpe,ir,$(ECO_BUILD)/12_finish.stamp $(call flow_setup,tinos_cpe) flow/lib/ir.tcl $(BLOCK_POWER_tinos_cpe),\
+	$(ECO_BUILD)/12_finish.odb $(call flow_setup,tinos_cpe) flow/lib/ir.tcl $(BLOCK_POWER_tinos_cpe),\
+	CORNER=TT $(call layout,flow/lib/ir.tcl),tinos_cpe_eco))
+
+eco: $(ECO_BUILD)/12_finish.stamp
+
+# Release 1.1's hand-off: the ECO's top views, release 1.0's slice views,
+# and the chain map with the new flops, in build/handoff/release_1_1.
+RELEASE_1_1 := $(BUILD)/handoff/release_1_1
+ECO_SCAN_MAP := $(RELEASE_1_1)/scan_chains.tsv
+ECO_SCAN_FLOPS := $(RELEASE_1_1)/scan_flops.tsv
+
+$(eval $(call handoff_views,tinos_cpe,tinos_cpe_eco,$(RELEASE_1_1)/tinos_cpe))
+
+$(RELEASE_1_1)/cpe_slice/.done: $(BUILD)/handoff/cpe_slice/.done
+	@rm -rf $(@D) && mkdir -p $(RELEASE_1_1)
+	cp -r $(BUILD)/handoff/cpe_slice $(@D)
+
+$(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS) &: $(BUILD)/cpe_slice/5_scan.stamp $(ECO_BUILD)/11_eco.stamp scripts/scan_chain_map.tcl scripts/tsv.tcl \
+		rtl/cpe_pkg.sv
+	@mkdir -p $(@D)
+	tclsh scripts/scan_chain_map.tcl $(BUILD)/cpe_slice/scan/chains.tsv $(ECO_BUILD)/scan/chains.tsv $(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS)
+
+handoff-eco: handoff-tinos_cpe_eco $(RELEASE_1_1)/cpe_slice/.done $(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS)
 
 # CONTINUOUS INTEGRATION
 # The slice through global placement, its landing checks, and a proof that
@@ -240,8 +323,13 @@ ci-signoff-tinos_cpe: $(BUILD)/tinos_cpe/1_synth.stamp
 	signoff run signoff/tinos_cpe.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/tinos_cpe
 	signoff run signoff/tinos_cpe.toml --early $(BUILD)/tinos_cpe/synth.v --out $(CI_DIR)/tinos_cpe.early
 
+# Release 1.1's configuration checks its limits, design and bench on the
+# patched copy.
+ci-signoff-eco: $(ECO_SRC)/.done
+	signoff run signoff/tinos_cpe_eco.toml --only lock,design,bench --out $(CI_DIR)/tinos_cpe_eco
+
 ci-signoff:
-	$(MAKE) -j2 ci-signoff-cpe_slice ci-signoff-tinos_cpe
+	$(MAKE) -j3 ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco
 
 # The placed and stitched slice against the floorplan and scan targets.
 ci-floorplan: $(BUILD)/cpe_slice/5_scan.stamp
@@ -299,26 +387,77 @@ checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP
 	  $(call layout,scripts/check_floorplan.tcl) || status=1; \
 	exit $$status
 
+# Release 1.1's checks: those of make checks on the ECO's top beside
+# release 1.0's slice, the four-state run on the patched RTL, the top's
+# floorplan check on the ECO's route and the IR sum, in build/checks_eco.
+ECO_CHECK_DIR := $(BUILD)/checks_eco
+ECO_FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$(corner).txt)
+eco_top = TOP_NETLIST=$(ECO_BUILD)/final.v TOP_SPEF=$(ECO_BUILD)/abstract/tinos_cpe_$(1).spef
+
+$(ECO_CHECK_DIR)/flat_timing_tinos_cpe_%.txt: $(BUILD)/cpe_slice/views.stamp $(ECO_BUILD)/views.stamp $(call MODE_SDCS,tinos_cpe) \
+		$(CONSTRAINT_FILES) scripts/flat_timing.tcl scripts/flat_design.tcl
+	@mkdir -p $(ECO_CHECK_DIR)
+	CORNER=$* CHECK_DIR=$(ECO_CHECK_DIR) $(call eco_top,$*) $(call layout,scripts/flat_timing.tcl) \
+	  > $(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$*.log 2>&1 || { tail -20 $(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$*.log; exit 1; }
+	@tail -1 $(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$*.log
+
+checks-eco: $(BUILD)/cpe_slice/views.stamp $(ECO_BUILD)/views.stamp $(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS) $(ECO_SRC)/.done \
+		$(BUILD)/cpe_slice/ir.stamp $(ECO_BUILD)/ir.stamp
+	@mkdir -p $(ECO_CHECK_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory $(ECO_FLAT_REPORTS) || status=1; \
+	CHECK_DIR=$(ECO_CHECK_DIR) TOP_NETLIST=$(ECO_BUILD)/final.v $(call layout,scripts/slvt_share.tcl) || status=1; \
+	CHECK_DIR=$(ECO_CHECK_DIR) $(call eco_top,SS) $(call layout,scripts/macro_slack.tcl) || status=1; \
+	CHECK_DIR=$(ECO_CHECK_DIR) $(call eco_top,SS) $(call layout,scripts/clock_report.tcl) || status=1; \
+	python3 scripts/scan_shift.py tinos_cpe $(ECO_SCAN_MAP) $(ECO_BUILD)/final.v $(BUILD)/cpe_slice/final.v \
+	  --flops $(ECO_SCAN_FLOPS) --out $(ECO_CHECK_DIR)/scan || status=1; \
+	XCHECK_DESIGN=$(ECO_DESIGN) $(MAKE) --no-print-directory xcheck || status=1; \
+	LEVEL=tinos_cpe SLICE_DEF=$(BUILD)/cpe_slice/5_scan.def PLACED_DEF=$(ECO_BUILD)/11_eco.def \
+	  $(call layout,scripts/check_floorplan.tcl) || status=1; \
+	tclsh scripts/ir_budget.tcl $(BUILD)/cpe_slice/reports/ir.txt $(ECO_BUILD)/reports/ir.txt || status=1; \
+	$(MAKE) --no-print-directory eco-hold || status=1; \
+	exit $$status
+
+# Hold at the fast corner, endpoint by endpoint, on release 1.0's top and on
+# the ECO's. An endpoint whose data or clock paths meet no net that the ECO
+# rewired or wired anew may lose no slack; those that meet only a net
+# beside such wires, before or after the ECO, are counted apart, since the
+# coupling of the wires that came or went reaches them.
+eco-hold: $(BUILD)/tinos_cpe/views.stamp $(ECO_BUILD)/views.stamp scripts/eco_hold.tcl scripts/eco_hold_compare.py \
+		scripts/eco_touched_nets.py
+	@mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/eco_touched_nets.py $(BUILD)/tinos_cpe/11_eco.def $(ECO_BUILD)/11_eco.def $(ECO_BUILD)/reports/11_eco.rewired.txt \
+	  $(BUILD)/tinos_cpe/abstract/tinos_cpe_FF.spef $(ECO_BUILD)/abstract/tinos_cpe_FF.spef --touched $(ECO_CHECK_DIR)/touched_nets.txt --coupled $(ECO_CHECK_DIR)/coupled_nets.txt
+	LEVEL=tinos_cpe BUILD_DIR=$(BUILD)/tinos_cpe HOLD_OUT=$(ECO_CHECK_DIR)/hold_start.tsv \
+	  $(call layout,scripts/eco_hold.tcl) > $(ECO_CHECK_DIR)/hold_start.log 2>&1 || { tail -5 $(ECO_CHECK_DIR)/hold_start.log; exit 1; }
+	LEVEL=tinos_cpe BUILD_DIR=$(ECO_BUILD) HOLD_OUT=$(ECO_CHECK_DIR)/hold_eco.tsv TOUCHED=$(ECO_CHECK_DIR)/touched_nets.txt \
+	  COUPLED=$(ECO_CHECK_DIR)/coupled_nets.txt $(call layout,scripts/eco_hold.tcl) > $(ECO_CHECK_DIR)/hold_eco.log 2>&1 \
+	  || { tail -5 $(ECO_CHECK_DIR)/hold_eco.log; exit 1; }
+	python3 scripts/eco_hold_compare.py $(ECO_CHECK_DIR)/hold_start.tsv $(ECO_CHECK_DIR)/hold_eco.tsv
+
 # SIGN-OFF
-# Every level from its sources to GDS and its hand-off views, then each
-# level's whole sign-off run and the project's own checks, one after the
-# other, since the top's run takes most of the machine's memory. The first
-# level that is not SIGNOFF PASS stops the target. SIGNOFF_FLAGS passes
+# Every level from its sources to GDS and its hand-off views, the ECO of
+# release 1.1 on the top, then each configuration's whole sign-off run (the
+# slice, release 1.0's top, release 1.1's top) and the project's own checks
+# of both releases, one after the other, since a top's run takes most of
+# the machine's memory. The first configuration that is not SIGNOFF PASS
+# stops the target. SIGNOFF_FLAGS passes
 # more options to each run: a release takes --release, for the release
 # bars, under which the figures must lie near those of runs/signoff.csv,
 # which a run of its own with --record writes beforehand.
 SIGNOFF_LOG_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := $(LEVELS) tinos_cpe_eco
 
-signoff: handoff ir
+signoff: handoff ir $(ECO_BUILD)/ir.stamp
 	@mkdir -p $(SIGNOFF_LOG_DIR)
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/$$level.log; \
-	  if ! tail -1 $(SIGNOFF_LOG_DIR)/$$level.log | grep -q '^SIGNOFF PASS'; then \
-	    echo "make signoff: $$level is not signed off, see $(SIGNOFF_LOG_DIR)/$$level.log"; exit 1; \
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/$$config.log; \
+	  if ! tail -1 $(SIGNOFF_LOG_DIR)/$$config.log | grep -q '^SIGNOFF PASS'; then \
+	    echo "make signoff: $$config is not signed off, see $(SIGNOFF_LOG_DIR)/$$config.log"; exit 1; \
 	  fi; \
 	done
-	$(MAKE) checks ci-floorplan
+	$(MAKE) checks checks-eco ci-floorplan
 
 # PICTURES
 # The wiring of each level at the width it takes in the README, with the

@@ -411,6 +411,28 @@ The free list keeps handles four to a 64-bit word, each in a 16-bit slot
 whose parity is wrong when its word is read is dropped: the handle is never
 granted again, ``D`` grows by one and status bit ``PARITY_DROP`` is set.
 
+Peak of the shared count. From release 1.1 the pool keeps ``P``, the highest
+value that ``S`` has held since reset or since the last write of
+``PEAK_SHARED``. ``S`` is sampled as it stands at the start of each cycle,
+before the grants and frees decided in that cycle, which it shows from the
+next cycle on. The rules are:
+
+- in every cycle without a write of ``PEAK_SHARED``, ``P`` becomes
+  ``max(P, S)`` at the end of the cycle;
+- a write of ``PEAK_SHARED``, whatever its data, sets ``P`` to the ``S`` of
+  the write's own cycle, so when ``S`` is not zero ``P`` never reads below
+  that ``S`` afterwards;
+- a read returns ``P`` as it stands at the start of the read's cycle, which is
+  the highest ``S`` of the cycles from the last write (or from the first cycle
+  after reset) up to the cycle before the read;
+- reset sets ``P`` to 0, and ``S`` is 0 then too, so a read in the first cycle
+  after reset ends returns 0.
+
+The cycle of a register access is the cycle in which the pool decides it, the
+same cycle that orders ``SHARED_HELD`` reads against grants. The pool decides
+at most one top register access a cycle, so a read never meets a write of
+``PEAK_SHARED`` in one cycle. The write's own reply has status 0 and data 0.
+
 Allocation and free for one communicator in one cycle are both applied. A
 configuration write of a floor is ordered with allocations: requests decided
 before it use the old floor, those after it the new one. A configuration write
@@ -473,6 +495,12 @@ bits, and reads return the value zero-extended to 64 bits.
      - reserved event types dropped (16 bits), counted in order with the
        top register accesses, so a read counts every reserved event that
        entered before it and none after
+   * - 0x206
+     - ``PEAK_SHARED``
+     - read, write clears
+     - ``P`` (12 bits), the highest ``S`` since reset or the last write. A
+       write restarts it from the ``S`` of its own cycle. From release 1.1;
+       release 1.0 answers status 2 here.
    * - 0x208
      - ``ALLOC_WAIT``
      - read, write clears

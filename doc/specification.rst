@@ -508,6 +508,23 @@ this, the statistics write-back of an allocation could land after a floor
 write to the same record and restore the old floor. Requests decided before
 a floor write use the old floor, and those after it the new one.
 
+Peak of the shared count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the pool keeps ``P``, the highest ``S`` since reset or since
+the last write of ``PEAK_SHARED``, by the cycle rules of the interface note
+(section Buffer pool). ``P`` is compared with the ``S`` register, not with the
+next ``S`` that the decision computes, so the compare hangs off a register
+and adds nothing to the decision path. A read therefore sees ``S`` up to the
+cycle before the read. A write loads ``P`` with the ``S`` of its own cycle
+rather than zero, so software that restarts the peak under load never reads
+a peak below the count it restarted at.
+
+No other register answers at 0x206, so the reply of ``PEAK_SHARED`` is laid
+over the reply that the other registers select, after their selection. The
+change then leaves the cone of every other reply bit as it was, which keeps
+the ECO of release 1.1 small (section Release 1.1 by ECO).
+
 Arbitration
 ~~~~~~~~~~~
 
@@ -1251,6 +1268,39 @@ flops counted at their own area (run record R9):
      - pool region 158.976 um wide, channels 11.664 um
 
 The die of the whole block is therefore 46,621 um2 (493.344 x 94.5 um).
+
+Release 1.1 by ECO
+------------------
+
+Release 1.0 (commit 01f82e0) is signed off at both levels. A change after it
+is made as a change after hand-off is: by script on release 1.0's routed top,
+so that the floorplan, the clock trees, the grid and the routing that were
+signed off stay as they are, and the slices are not touched.
+
+- ``rtl/`` and the release 1.0 flow stay as they are, and make rebuilds
+  release 1.0 from them. The RTL, model and bench parts of a change are
+  patches in ``eco/``, which make applies in name order to a copy of the
+  sources under ``build/eco/src``.
+- The patched RTL is synthesized as the top is. The layout tool's netlist
+  change then finds what differs between that netlist and release 1.0's
+  routed top, proving nets equal by function, and the change is written to
+  a file (stage ``10_patch``).
+- A fresh copy of the routed top takes the change (stage ``11_eco``). Cells
+  left without a load are swept. Each new flop becomes its scan twin, joins
+  the chain of the nearest flop on the register tree right after that flop,
+  and takes its clock from the nearest leaf buffer that drives fewer clock
+  pins than the fullest leaf of the tree. New cells are legalized in the free
+  rows nearest to their connections with every start cell locked.
+- Setup, hold, slew and load are repaired on the touched nets and the new
+  cells alone, with the same 10 ps hold margin as the release flow, while
+  every other net and cell is held by dont_touch. Only the touched nets lose
+  their wires and are routed again. The fillers that no new cell overlaps
+  return where they stood, and the finishing stage fills the rest.
+- The ECO's top has its own sign-off configuration, ``tinos_cpe_eco``, with
+  the top's locked limits and a frozen table against release 1.0's top: ports,
+  pins, pin order, outline, placement, the clock tree apart from the new flops,
+  and the grid's layers M8, V8 and M9. Its own goals are at most 300 cells
+  added and no start cell moved.
 
 Bench figures
 -------------

@@ -7,7 +7,12 @@ if [ $# -gt 1 ]; then
   exit 2
 fi
 case_patch=${1:-}
-out=build/verif/xcheck${case_patch:+/$(basename "$case_patch" .patch)}
+
+# The design is the project's, or the one whose description XCHECK_DESIGN
+# names (the ECO's patched copy), each with a folder of its own.
+design=${XCHECK_DESIGN:-designs/tinos_cpe.json}
+name=xcheck${XCHECK_DESIGN:+_$(basename "$(dirname "$design")")}
+out=build/verif/$name${case_patch:+/$(basename "$case_patch" .patch)}
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -21,9 +26,9 @@ if [ -z "$simulator" ]; then
 fi
 
 # FILES
-python3 - "$out/files.f" <<'EOF'
+python3 - "$out/files.f" "$design" <<'EOF'
 import json, sys
-design = json.load(open("designs/tinos_cpe.json"))
+design = json.load(open(sys.argv[2]))
 models = ["sim/fakeregfile_128x64.v", "sim/fakeram_256x64.v", "sim/kit_cells.v"]
 open(sys.argv[1], "w").write("\n".join(design["files"] + models + ["tb/xcheck_tb.sv"]) + "\n")
 EOF
