@@ -252,6 +252,8 @@ ECO_BUILD := $(BUILD)/tinos_cpe_eco
 ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(SOURCES_tinos_cpe))
 ECO_START := $(BUILD)/tinos_cpe/12_finish.odb
 ECO_SCRIPTS := flow/lib/functional_eco.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/tinos_cpe/eco.tcl $(ECO_HOOK_FILES)
+ECO_CHECK_DIR := $(BUILD)/checks_eco
+ECO_FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$(corner).txt)
 
 $(eval $(call stage,tinos_cpe,1_synth,$(ECO_SRC)/.done $(SDC_tinos_cpe) $(CONSTRAINT_FILES) flow/tinos_cpe/config.tcl flow/lib/libraries.tcl $(SYNTH_SCRIPT),\
 	$(ECO_SOURCES) $(SDC_tinos_cpe) $(CONSTRAINT_FILES) flow/tinos_cpe/config.tcl flow/lib/libraries.tcl $(SYNTH_SCRIPT),\
@@ -295,7 +297,37 @@ $(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS) &: $(BUILD)/cpe_slice/5_scan.stamp $(ECO_BUILD
 	@mkdir -p $(@D)
 	tclsh scripts/scan_chain_map.tcl $(BUILD)/cpe_slice/scan/chains.tsv $(ECO_BUILD)/scan/chains.tsv $(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS)
 
-handoff-eco: handoff-tinos_cpe_eco $(RELEASE_1_1)/cpe_slice/.done $(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS)
+# The hand-off tables of release 1.1 come from the ECO's top as release
+# 1.0's come from its own, with the bench run bist of the patched copy.
+ECO_FLAT_PORTS := $(foreach corner,$(FLAT_CORNERS),$(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$(corner)_ports.tsv)
+ECO_BIST_LOG := $(ECO_SRC)/build/tb/bist.verilator.log
+ECO_TABLES := $(addprefix $(RELEASE_1_1)/,slice_pins.tsv slice_placements.tsv bist_map.tsv flat_timing.txt)
+
+$(RELEASE_1_1)/slice_pins.tsv: $(SLICE_PINS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(RELEASE_1_1)/slice_placements.tsv: $(SLICE_PINS) $(ECO_FLAT_PORTS) $(ECO_BUILD)/12_finish.stamp scripts/slice_placements.tcl scripts/tsv.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	TOP_DB=$(ECO_BUILD)/final.odb SLICE_PINS=$(SLICE_PINS) FLAT_PORTS="$(ECO_FLAT_PORTS)" PLACEMENTS_OUT=$@ \
+	  $(call layout,scripts/slice_placements.tcl) > $(HANDOFF_LOGS)/slice_placements_1_1.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/slice_placements_1_1.log; exit 1; }
+	@grep -E '^(u_slice|SLICE)' $(HANDOFF_LOGS)/slice_placements_1_1.log
+
+$(ECO_BIST_LOG): $(ECO_SRC)/.done
+	$(ECO_SRC)/tb/run.sh bist verilator
+
+$(RELEASE_1_1)/bist_map.tsv: $(BUILD)/cpe_slice/12_finish.stamp $(ECO_BUILD)/12_finish.stamp doc/interface.rst \
+		scripts/bist_map.py scripts/scan_shift.py $(ECO_BIST_LOG)
+	@mkdir -p $(@D)
+	python3 scripts/bist_map.py $(ECO_BUILD)/final.v $(BUILD)/cpe_slice/final.v --out $@ \
+	  --interface doc/interface.rst --bench-log $(ECO_BIST_LOG)
+
+$(RELEASE_1_1)/flat_timing.txt: $(ECO_FLAT_REPORTS) scripts/flat_timing_report.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/flat_timing_report.tcl $@ $(ECO_FLAT_REPORTS)
+
+handoff-eco: handoff-tinos_cpe_eco $(RELEASE_1_1)/cpe_slice/.done $(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS) $(ECO_TABLES)
 
 # CONTINUOUS INTEGRATION
 # The slice through global placement, its landing checks, and a proof that
@@ -390,11 +422,9 @@ checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP
 # Release 1.1's checks: those of make checks on the ECO's top beside
 # release 1.0's slice, the four-state run on the patched RTL, the top's
 # floorplan check on the ECO's route and the IR sum, in build/checks_eco.
-ECO_CHECK_DIR := $(BUILD)/checks_eco
-ECO_FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$(corner).txt)
 eco_top = TOP_NETLIST=$(ECO_BUILD)/final.v TOP_SPEF=$(ECO_BUILD)/abstract/tinos_cpe_$(1).spef
 
-$(ECO_CHECK_DIR)/flat_timing_tinos_cpe_%.txt: $(BUILD)/cpe_slice/views.stamp $(ECO_BUILD)/views.stamp $(call MODE_SDCS,tinos_cpe) \
+$(ECO_CHECK_DIR)/flat_timing_tinos_cpe_%.txt $(ECO_CHECK_DIR)/flat_timing_tinos_cpe_%_ports.tsv: $(BUILD)/cpe_slice/views.stamp $(ECO_BUILD)/views.stamp $(call MODE_SDCS,tinos_cpe) \
 		$(CONSTRAINT_FILES) scripts/flat_timing.tcl scripts/flat_design.tcl
 	@mkdir -p $(ECO_CHECK_DIR)
 	CORNER=$* CHECK_DIR=$(ECO_CHECK_DIR) $(call eco_top,$*) $(call layout,scripts/flat_timing.tcl) \

@@ -122,6 +122,55 @@ top's own 40% port delay; they carry no data outside ``shift``. The least
 hold delay is 9.8 ps, at FF (``u_slice2``, ``free_handle[26]``, in
 ``shift``).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``PEAK_SHARED`` at 0x206 (interface note,
+sections Buffer pool and Register map) by an ECO on release 1.0's routed top
+(specification, section Release 1.1 by ECO). ``make handoff`` writes it under
+``build/handoff/release_1_1``: ``tinos_cpe/`` from the ECO's top, with the
+same files as release 1.0's top folder, ``cpe_slice/`` copied from release
+1.0, and ``scan_chains.tsv`` and ``scan_flops.tsv`` with the new flops. What
+changed against release 1.0, on the layouts of run R29:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - change from release 1.0
+   * - ``tinos_cpe.lef``
+     - none: byte for byte the same file, so the outline, the 361 signal
+       pins and the supply pins stand as they were
+   * - ``tinos_cpe.gds``
+     - 86 cells added beside the pool's register logic (12 flops
+       ``u_pool.peak_shared[*]``, their logic, the reply's new leg), no
+       cell moved or removed, 181 nets routed again on M2 to M7, 124
+       fillers replaced where the new cells stand; the grid on M8 and M9
+       is unchanged
+   * - ``tinos_cpe.v``
+     - the same cells and 86 more, 13 gate outputs rewired onto the new
+       logic
+   * - ``tinos_cpe_*.lib``, ``tinos_cpe_*.spef``
+     - written again from the ECO's top, with the same pins and arcs; the
+       timing of the ports changes by what the new loads and wires add
+   * - ``constraints/``
+     - the mode SDCs are the same files; ``mean_arrival.tcl`` names another
+       register as each mode's reference for the port delays, the one now
+       nearest the mean clock arrival, which the twelve new sinks moved
+   * - ``scan_chains.tsv``, ``scan_flops.tsv``
+     - chain 28 holds 721 flops (710 before) and chain 29 holds 711, so
+       both now invert the shifted data; all other chains are as they were
+   * - ``cpe_slice/``
+     - none: release 1.0's files
+
+The hand-off tables are written for release 1.1 beside its views by the
+same scripts, from the ECO's top and release 1.0's slice: ``slice_pins.tsv``
+is release 1.0's, and ``slice_placements.tsv``, ``bist_map.tsv`` and
+``flat_timing.txt`` come from the ECO's top, its flat run in
+``build/checks_eco`` and the patched copy's bench run ``bist``. All three
+checks pass on release 1.1.
+
 What the chip must give the block
 ---------------------------------
 
@@ -318,5 +367,6 @@ Test
 Open items
 ----------
 
-Release 1.0 is signed off at both levels (run R28). The README lists what
-the checks leave out.
+Release 1.0 is signed off at both levels (run R28). Release 1.1 is signed
+off as the README states, with its run. The README lists what the checks
+leave out.
