@@ -795,6 +795,8 @@ package cpe_model_pkg;
       int floor_low;
       int floor_high;
       int shared_low;
+      int shared_before;
+      int shared_unused;
       int live_high;
       int bound;
       comm = grant.comm;
@@ -811,17 +813,25 @@ package cpe_model_pkg;
       shared_low_total += shared_low;
       held_total += grant.count;
 
-      // W_eff at its highest since readiness
-      // Only a grant with a certain shared part is checked, because a drop or
-      // a lowered watermark can leave S above W_eff while floor grants go on.
-      // The last decided of the held grants with a shared part saw all the
-      // shared handles counted here, and it came after this step was ready.
-      if (shared_low == 0)
-        return;
+      // W_eff at its highest since readiness, which bounds it at the decision
       longest_history = max_int(longest_history, watermark.old_since(ready_cycle));
       live_high = HANDLES - ready_dropped - RESERVE;
       bound = min_int(watermark.high_since(ready_cycle), max_int(0, live_high - floor_sum_low(ready_cycle)));
-      if (shared_low_total > bound)
+
+      // Every grant needs S + s <= W_eff at its decision, one met wholly from
+      // a floor (s = 0) too, so no grant is made while S is above W_eff
+      // (interface note, section Buffer pool). The grants seen before this
+      // step was ready were decided before this grant, and those still held
+      // were held at its decision, so their shared parts are part of its S.
+      shared_bounds(ready_cycle, shared_before, shared_unused);
+      if (shared_before + shared_low > bound)
+        fail($sformatf("grant of %0d to communicator %0d (shared part at least %0d): at least %0d shared handles held at its decision against a W_eff of at most %0d",
+                       grant.count, comm, shared_low, shared_before, bound));
+
+      // A grant with a certain shared part is also checked against every
+      // shared handle held now. The last decided of the held grants with a
+      // shared part saw all of them, and it came after this step was ready.
+      if (shared_low > 0 && shared_low_total > bound)
         fail($sformatf("grant to communicator %0d: at least %0d shared handles held against a W_eff of at most %0d",
                        comm, shared_low_total, bound));
     endfunction
