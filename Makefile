@@ -6,7 +6,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
 
 STAGE_TARGETS := synth floorplan pdn global scan place clock route final views ir handoff
-.PHONY: all eco eco-sources eco-bench handoff-eco checks-eco eco-hold ci ci-flow ci-signoff ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-floorplan bench bench-fourstate xcheck prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
+.PHONY: all eco eco-sources eco-bench eco-bench-pins bench-pins handoff-eco checks-eco eco-hold ci ci-flow ci-signoff ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-floorplan bench bench-fourstate xcheck prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
 	$(foreach level,$(LEVELS),$(foreach target,$(STAGE_TARGETS),$(target)-$(level)))
 .DELETE_ON_ERROR:
 
@@ -229,17 +229,25 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model sim designs
 ECO_DESIGN := $(ECO_DIR)/tinos_cpe.json
 
-$(ECO_SRC)/.done: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) scripts/eco_design.py
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(ECO_SRC)/designs/tinos_cpe.json $(ECO_SRC) > $(ECO_DESIGN)
-	@touch $@
+# The copy is made again when a patch comes, goes or changes, or a copied
+# source changes, whatever the dates.
+$(ECO_SRC)/.done: FORCE
+	@hash=$$( { echo $(ECO_PATCHES); cat $(ECO_PATCHES) scripts/eco_design.py; find $(ECO_COPIED) -type f | sort | xargs cat; } \
+	  | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$hash" = "$$(cat $@)" ]; then exit 0; fi; \
+	echo "eco sources: $(ECO_PATCHES)"; \
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(ECO_COPIED) $(ECO_SRC)/ || exit 1; \
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done; \
+	python3 scripts/eco_design.py $(ECO_SRC)/designs/tinos_cpe.json $(ECO_SRC) > $(ECO_DESIGN) || exit 1; \
+	echo $$hash > $@
 
 eco-sources: $(ECO_SRC)/.done
 
 eco-bench: $(ECO_SRC)/.done
 	@status=0; for run in $(BENCH_RUNS); do $(ECO_SRC)/tb/run.sh $$run verilator || status=1; done; exit $$status
+
+eco-bench-pins: $(ECO_SRC)/.done
+	@status=0; for run in $(BENCH_RUNS); do BENCH_PINS=1 $(ECO_SRC)/tb/run.sh $$run verilator || status=1; done; exit $$status
 
 # RELEASE 1.1 BY ECO
 # Release 1.1's top is release 1.0's routed top with the change of eco/
@@ -378,6 +386,11 @@ bench:
 bench-fourstate:
 	@status=0; for run in $(BENCH_RUNS); do tb/run.sh $$run fourstate || status=1; done; exit $$status
 
+# The same runs with the watch of the slices' pins bound into the bench,
+# which sign-off's bench may not hold, since it sees only the block's ports.
+bench-pins:
+	@status=0; for run in $(BENCH_RUNS); do BENCH_PINS=1 tb/run.sh $$run verilator || status=1; done; exit $$status
+
 xcheck:
 	scripts/xcheck.sh $(XCHECK_PATCH)
 
@@ -395,7 +408,7 @@ prove:
 prove-mutants:
 	scripts/prove_mutants.sh $(MUTANT_PATCH)
 
-ci: ci-flow ci-floorplan bench-fourstate xcheck prove prove-mutants ci-signoff
+ci: ci-flow ci-floorplan bench-fourstate bench-pins eco-bench-pins xcheck prove prove-mutants ci-signoff
 
 # PROJECT CHECKS
 # The targets that sign-off does not measure, each judged by its own

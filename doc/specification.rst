@@ -452,9 +452,9 @@ the floor part in the free list or the prefetch buffer. A communicator below
 its floor is served within a refill.
 
 A parity drop can break ``Sum + S <= L - R`` by the dropped handle while ``S``
-is above the shrunk ``W_eff``. Shared grants then stop until ``S`` has fallen
-back, and a floor request in those cycles can find the prefetch buffer short
-and is refused until the handles come round.
+is above the shrunk ``W_eff``. No request is granted then, not even one met
+wholly from its floor, because ``S + s <= W_eff`` fails with ``s = 0`` too,
+until ``S`` has fallen back to ``W_eff``.
 
 Communicators above their floor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,7 +572,11 @@ cycle in which the request is on ``alloc_*``.
      - slice, east edge
 
 That is six cycles against the bound of ten. At the slice pins the answer
-follows the request by four cycles. For an outer slice the crossings from cycle
+follows the request by four cycles. The bench's own port-level figure takes
+the latency as a difference of two steps at the block's ports, since the
+sign-off bench sees only those; ``make bench-pins`` binds a watch of the four
+slices' ``alloc_*`` and ``grant_*`` pins into the same bench and checks every
+request against the bound, counted from cycle 0 as above. For an outer slice the crossings from cycle
 0 to 1 and from 4 to 5 carry the longest top-side route (see Budgets).
 
 Frees
@@ -1348,6 +1352,11 @@ cycles.
      - workload
      - cycles of an uncontended request, from cycle 0 to the last as in
        section Grant latency, on the slowest of the four slices
+     - 10 at most
+   * - ``grant_latency_pins_cycles``
+     - every run of ``make bench-pins``
+     - the longest of all requests at the four slices' pins, counted the
+       same way (the project's own check, outside sign-off)
      - 10 at most
    * - ``bist_cycles``
      - bist

@@ -36,7 +36,7 @@
    assign sel_counter = decide_addr[11:2] == 10'h082;
  
    // FLOOR WRITE
-@@ -616,6 +622,19 @@
+@@ -616,6 +622,26 @@
      end
    end
  
@@ -53,10 +53,17 @@
 +    end
 +  end
 +
++`ifndef SYNTHESIS
++  // Ports show neither the decision cycle of a write nor S in it, so the
++  // restart value is checked here.
++  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
++    peak_clear |=> peak_shared == $past(shared_held));
++`endif
++
    // COUNTERS
    // Each ratio pair counts in one cycle: requests and grants at the decision,
    // queued frees and taken frees at the take.
-@@ -710,6 +729,11 @@
+@@ -710,6 +736,11 @@
      end
    end
  
@@ -68,7 +75,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        reply_valid <= 1'b0;
-@@ -728,7 +752,7 @@
+@@ -728,7 +759,7 @@
    );
  
    always_ff @(posedge reply_clk) begin
