@@ -24,16 +24,25 @@ package cpe_bench_pkg;
 
   // Grant bound of the specification
   localparam int GRANT_LATENCY_LIMIT = 10; // cycles from a request on alloc_* to the slice's grant register
-  localparam int ADMISSION_TAGS = 8;       // alloc_tag values, one an admission entry
-  // An answer on grant_* in cycle k stands in the slice's grant input register
-  // in cycle k + 1, and the count of section Grant latency takes in cycle 0,
-  // so a request answered k cycles later at the pins counts k + 2 cycles there.
-  localparam int PIN_LATENCY_EXTRA = 2;
 
   // Entries that every slice gets in the directed runs
   localparam int ONE_STEP = 200;           // entries 200 to 204: count 0 to 4, wait 0, last
   localparam int ONE_WAIT = 210;           // count 1, wait 1, last
   localparam int TWO_STEPS = 212;          // two steps of count 2, wait 0
+
+  // SLICE PINS
+  // The bench sees the block's ports alone. tb/slice_pins_watch.sv, compiled
+  // with it when BENCH_PINS=1, binds a watch of the slice pins into tb and
+  // sets pins_watch at time 0, and the bench then calls the watch at every
+  // judged clock edge and at the end of the run.
+  typedef class cpe_bench;
+
+  virtual class cpe_pins_watch;
+    pure virtual function void clock_edge(cpe_bench bench);
+    pure virtual function void report();
+  endclass
+
+  cpe_pins_watch pins_watch;
 
   class cpe_bench;
     virtual cpe_ports port;
@@ -126,13 +135,6 @@ package cpe_bench_pkg;
     bit handle_seen[HANDLES];
     bit track_handles;
 
-    // allocation requests at the slice pins awaiting their answer
-    bit pin_request_open[SLICES][ADMISSION_TAGS];
-    longint pin_request_cycle[SLICES][ADMISSION_TAGS];
-    int pin_request_count[SLICES][ADMISSION_TAGS];
-    longint pin_requests;
-    int pin_latency_worst[SLICES];         // counted as in section Grant latency
-
     function new(virtual cpe_ports port);
       this.port = port;
       model = new();
@@ -199,14 +201,6 @@ package cpe_bench_pkg;
         program_arrivals[s][i] = 0;
       foreach (handle_seen[h])
         handle_seen[h] = 0;
-      foreach (pin_request_open[s, t]) begin
-        pin_request_open[s][t] = 0;
-        pin_request_cycle[s][t] = 0;
-        pin_request_count[s][t] = 0;
-      end
-      pin_requests = 0;
-      foreach (pin_latency_worst[s])
-        pin_latency_worst[s] = 0;
       foreach (source_word[q]) begin
         source_word[q] = new();
         source_request[q] = new();
@@ -238,7 +232,8 @@ package cpe_bench_pkg;
       if (finished)
         return;
       finished = 1;
-      report_pin_latency();
+      if (pins_watch != null)
+        pins_watch.report();
       $display("FIGURE cycles %0d", cycle);
       if (model.failures.size() > 0) begin
         foreach (model.failures[i])
@@ -384,90 +379,6 @@ package cpe_bench_pkg;
       end
       if (port.rst_n && !in_init && !bist_closed && (port.evt_ready === 1'bx || port.desc_valid === 1'bx))
         bench_fail("evt_ready or desc_valid unknown after reset");
-    endfunction
-
-    // GRANT LATENCY AT THE SLICE PINS
-    // Every allocation request that leaves a slice's alloc_* pins must be
-    // answered at that slice's grant_* pins, with its tag, within the bound
-    // of section Grant latency, counted as there from the request on
-    // alloc_* (cycle 0) to the slice's grant register. Each cycle with
-    // alloc_valid high is one request, and the one answer with its tag
-    // closes it, whatever the status. A request answered busy (status 2), or
-    // refused, is asked again by its slice later as a new request, whose
-    // count starts afresh from the cycle it leaves the pins; neither the
-    // earlier attempts nor the slice's wait before asking again are added,
-    // since the bound is on the answer to each request (the pool limits run
-    // bounds how long a busy step waits to win). A core reset loses the
-    // requests in flight, so they are dropped while a slice's rst_n is low.
-    function void watch_slice_pins();
-      int tag;
-      int latency;
-      for (int s = 0; s < SLICES; s++) begin
-        if (port.slice_rst_n[s] !== 1'b1) begin
-          foreach (pin_request_open[s][t])
-            pin_request_open[s][t] = 0;
-          continue;
-        end
-        if (port.grant_valid[s] === 1'b1) begin
-          if ($isunknown(port.grant_tag[s]) || $isunknown(port.grant_status[s])) begin
-            bench_fail($sformatf("slice %0d: answer at the grant pins with tag %b and status %b", s,
-                                 port.grant_tag[s], port.grant_status[s]));
-          end else begin
-            tag = port.grant_tag[s];
-            if (!pin_request_open[s][tag]) begin
-              bench_fail($sformatf("slice %0d: answer with tag %0d and status %0d at the grant pins without a request",
-                                   s, tag, port.grant_status[s]));
-            end else begin
-              pin_request_open[s][tag] = 0;
-              latency = int'(cycle - pin_request_cycle[s][tag]) + PIN_LATENCY_EXTRA;
-              if (latency > pin_latency_worst[s])
-                pin_latency_worst[s] = latency;
-              if (latency > GRANT_LATENCY_LIMIT)
-                bench_fail($sformatf("slice %0d: request of %0d buffers with tag %0d left the alloc pins in cycle %0d and was answered (status %0d) at the grant pins in cycle %0d, %0d cycles as counted in Grant latency, more than %0d",
-                                     s, pin_request_count[s][tag], tag, pin_request_cycle[s][tag], port.grant_status[s],
-                                     cycle, latency, GRANT_LATENCY_LIMIT));
-            end
-          end
-        end
-        if (port.alloc_valid[s] === 1'b1) begin
-          if ($isunknown(port.alloc_tag[s])) begin
-            bench_fail($sformatf("slice %0d: request at the alloc pins with tag %b", s, port.alloc_tag[s]));
-          end else begin
-            tag = port.alloc_tag[s];
-            if (pin_request_open[s][tag])
-              bench_fail($sformatf("slice %0d: request with tag %0d at the alloc pins while the one of cycle %0d awaits its answer",
-                                   s, tag, pin_request_cycle[s][tag]));
-            pin_request_open[s][tag] = 1;
-            pin_request_cycle[s][tag] = cycle;
-            pin_request_count[s][tag] = port.alloc_count[s];
-            pin_requests++;
-          end
-        end
-        foreach (pin_request_open[s][t])
-          if (pin_request_open[s][t] && int'(cycle - pin_request_cycle[s][t]) + PIN_LATENCY_EXTRA > GRANT_LATENCY_LIMIT) begin
-            bench_fail($sformatf("slice %0d: request of %0d buffers with tag %0d left the alloc pins in cycle %0d and has no answer at the grant pins in cycle %0d, %0d cycles as counted in Grant latency, more than %0d",
-                                 s, pin_request_count[s][t], t, pin_request_cycle[s][t], cycle,
-                                 int'(cycle - pin_request_cycle[s][t]) + PIN_LATENCY_EXTRA, GRANT_LATENCY_LIMIT));
-            pin_request_open[s][t] = 0;
-          end
-      end
-    endfunction
-
-    // The worst of every request of the run, in the units of
-    // grant_latency_cycles, which measures an uncontended request only
-    function void report_pin_latency();
-      int worst;
-      if (pin_requests == 0) begin
-        $display("grant latency at the slice pins: no allocation request in this run");
-        return;
-      end
-      worst = 0;
-      foreach (pin_latency_worst[s])
-        if (pin_latency_worst[s] > worst)
-          worst = pin_latency_worst[s];
-      $display("grant latency at the slice pins: %0d requests, worst per slice %0d %0d %0d %0d cycles (0 for none)", pin_requests,
-               pin_latency_worst[0], pin_latency_worst[1], pin_latency_worst[2], pin_latency_worst[3]);
-      $display("FIGURE grant_latency_pins_cycles %0d", worst);
     endfunction
 
     function void take_beat();
@@ -663,7 +574,8 @@ package cpe_bench_pkg;
       model.cycle = cycle;
       if (judging) begin
         watch_ports();
-        watch_slice_pins();
+        if (pins_watch != null)
+          pins_watch.clock_edge(this);
         take_beat();
         take_word();
       end

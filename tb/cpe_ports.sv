@@ -17,14 +17,4 @@ interface cpe_ports;
   logic bist_done;
   logic bist_pass;
   logic [17:0] bist_fail;
-
-  // Ports of the four slices, which tb drives from dut.u_slice0 to
-  // dut.u_slice3 for the checks at the slice pins
-  logic [3:0] slice_rst_n;
-  logic [3:0] alloc_valid;
-  logic [3:0][2:0] alloc_count;
-  logic [3:0][2:0] alloc_tag;
-  logic [3:0] grant_valid;
-  logic [3:0][2:0] grant_tag;
-  logic [3:0][1:0] grant_status;
 endinterface

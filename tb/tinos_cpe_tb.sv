@@ -26,42 +26,6 @@ module tb;
     .bist_fail  (port.bist_fail)
   );
 
-  // SLICE PINS
-  // Only ports of the four cpe_slice instances are named, never a signal
-  // inside one, so that the probes hold on the synthesized and routed
-  // netlists, where each u_sliceN is a cpe_slice whose ports keep their names.
-  assign port.slice_rst_n[0] = dut.u_slice0.rst_n;
-  assign port.alloc_valid[0] = dut.u_slice0.alloc_valid;
-  assign port.alloc_count[0] = dut.u_slice0.alloc_count;
-  assign port.alloc_tag[0] = dut.u_slice0.alloc_tag;
-  assign port.grant_valid[0] = dut.u_slice0.grant_valid;
-  assign port.grant_tag[0] = dut.u_slice0.grant_tag;
-  assign port.grant_status[0] = dut.u_slice0.grant_status;
-
-  assign port.slice_rst_n[1] = dut.u_slice1.rst_n;
-  assign port.alloc_valid[1] = dut.u_slice1.alloc_valid;
-  assign port.alloc_count[1] = dut.u_slice1.alloc_count;
-  assign port.alloc_tag[1] = dut.u_slice1.alloc_tag;
-  assign port.grant_valid[1] = dut.u_slice1.grant_valid;
-  assign port.grant_tag[1] = dut.u_slice1.grant_tag;
-  assign port.grant_status[1] = dut.u_slice1.grant_status;
-
-  assign port.slice_rst_n[2] = dut.u_slice2.rst_n;
-  assign port.alloc_valid[2] = dut.u_slice2.alloc_valid;
-  assign port.alloc_count[2] = dut.u_slice2.alloc_count;
-  assign port.alloc_tag[2] = dut.u_slice2.alloc_tag;
-  assign port.grant_valid[2] = dut.u_slice2.grant_valid;
-  assign port.grant_tag[2] = dut.u_slice2.grant_tag;
-  assign port.grant_status[2] = dut.u_slice2.grant_status;
-
-  assign port.slice_rst_n[3] = dut.u_slice3.rst_n;
-  assign port.alloc_valid[3] = dut.u_slice3.alloc_valid;
-  assign port.alloc_count[3] = dut.u_slice3.alloc_count;
-  assign port.alloc_tag[3] = dut.u_slice3.alloc_tag;
-  assign port.grant_valid[3] = dut.u_slice3.grant_valid;
-  assign port.grant_tag[3] = dut.u_slice3.grant_tag;
-  assign port.grant_status[3] = dut.u_slice3.grant_status;
-
   // CLOCKS
   initial begin
     period_ns = 1.176;
