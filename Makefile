@@ -507,15 +507,18 @@ signoff: handoff ir $(ECO_BUILD)/ir.stamp
 # outlines, names and pins drawn over it from the DEF, then cut to 64
 # colours. The file carries no date, so an unchanged layout gives the same
 # picture.
+# Release 1.1's top is drawn as the top is.
 IMAGE_WIDTH_cpe_slice := 480
 IMAGE_WIDTH_tinos_cpe := 960
+IMAGE_WIDTH_tinos_cpe_eco := 960
+IMAGE_LEVEL_tinos_cpe_eco := tinos_cpe
 
-images: runs/cpe_slice.png runs/tinos_cpe.png
+images: runs/cpe_slice.png runs/tinos_cpe.png runs/tinos_cpe_eco.png
 
 runs/%.png: $(BUILD)/%/12_finish.stamp flow/lib/image.tcl flow/lib/image.py
 	@mkdir -p $(BUILD)/images
-	LEVEL=$* DESIGN=$(BUILD)/$*/12_finish.def IMAGE=$(BUILD)/images/$*.png IMAGE_WIDTH=$(IMAGE_WIDTH_$*) QT_QPA_PLATFORM=offscreen \
-	  tclsh flow/lib/image.tcl > $(BUILD)/images/$*.log 2>&1
+	LEVEL=$(or $(IMAGE_LEVEL_$*),$*) DESIGN=$(BUILD)/$*/12_finish.def IMAGE=$(BUILD)/images/$*.png IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+	  QT_QPA_PLATFORM=offscreen tclsh flow/lib/image.tcl > $(BUILD)/images/$*.log 2>&1
 	convert $(BUILD)/images/$*.png -colors 64 -set comment "Drawn by make images (flow/lib/image.py) from $(BUILD)/$*/12_finish.def" \
 	  -define png:exclude-chunks=date,time $@
 

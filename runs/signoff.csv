@@ -38,3 +38,23 @@ tinos_cpe,setup_slack_ns,0.130357
 tinos_cpe,synth_cells,41608
 tinos_cpe,timed_endpoints,87389
 tinos_cpe,wire_length_um,621958
+tinos_cpe_eco,bench_bist_cycles,2628
+tinos_cpe_eco,bench_cycles,57473
+tinos_cpe_eco,bench_events_per_cycle,4
+tinos_cpe_eco,bench_grant_latency_cycles,6
+tinos_cpe_eco,bench_pool_allocs_per_cycle,1
+tinos_cpe_eco,bench_pool_frees_per_cycle,1
+tinos_cpe_eco,bench_slice_events_per_cycle,1
+tinos_cpe_eco,cell_area_um2,8907.72
+tinos_cpe_eco,core_area_um2,37126.7
+tinos_cpe_eco,die_area_um2,46621
+tinos_cpe_eco,excepted_endpoints,108
+tinos_cpe_eco,exceptions,9
+tinos_cpe_eco,hold_slack_ns,0.008556
+tinos_cpe_eco,max_delays_ns,1.176
+tinos_cpe_eco,period_ns,1.176
+tinos_cpe_eco,power_mw,159.223
+tinos_cpe_eco,setup_slack_ns,0.129959
+tinos_cpe_eco,synth_cells,41710
+tinos_cpe_eco,timed_endpoints,87473
+tinos_cpe_eco,wire_length_um,623564

@@ -27,3 +27,18 @@ max = 300
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# FAULTS
+# The patched bench on each bad input of tests/cases/eco, which make takes
+# into the copy after the patches of eco/, since it sorts after them.
+[[fault]]
+name = "peak_write_ignored"
+build = "cp tests/cases/eco/peak_write_ignored.patch eco/"
+command = "make eco-bench BENCH_RUNS=config"
+says = "config failed in verilator"
+
+[[fault]]
+name = "peak_write_loads_zero"
+build = "cp tests/cases/eco/peak_write_loads_zero.patch eco/"
+command = "make eco-bench BENCH_RUNS=config"
+says = "config failed in verilator"

@@ -68,7 +68,7 @@ puts [format "new cells legalized at most %.2f um from the change's place" $fart
 # cells only, so hold and setup elsewhere stay as signed off.
 set after [netlist_snapshot $block]
 set touched [touched_nets $start $after]
-puts "touched nets: [llength $touched]"
+puts "touched nets: [dict size $touched]"
 foreach net [$block getNets] {
   if {[dict exists $touched [$net getName]]} {
     set wire [$net getWire]
