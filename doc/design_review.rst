@@ -8,7 +8,8 @@ faults that could be shown with a failing case were reported. Each one was
 checked against the plan and the plan was changed, with no target eased.
 Items 11 to 16 were found later by reading the plan and were handled the same
 way. Item 17 was found by the deferral run of the testbench on an earlier
-version of the RTL. Later work that changes the architecture is reviewed in
+version of the RTL. Items 18 to 20 were found in the work on release 1.1,
+by the bench, by reading its limits and by the ECO's hold comparison. Later work that changes the architecture is reviewed in
 the same way and added to this table.
 
 The names are those of the specification (Tinos-CPE specification). Each run
@@ -208,6 +209,39 @@ Verilator and in the four-state simulator.
        refusal count there.
      - deferral (holders kept while steps pile into the deferred vector)
      - pass
+   * - 18
+     - A write of ``PEAK_SHARED`` decided in a cycle in which a grant raises
+       ``S``. Whether the peak restarts from the ``S`` before or after that
+       grant, or from 0, shows nowhere at the ports, since they do not show
+       the cycle of the decision; a wrong restart value passed every run.
+     - minor
+     - The interface note fixes the sample (``S`` at the start of the
+       write's cycle), and an assertion in the pool checks the restart
+       value in every run; the bench checks every read for its exact value.
+     - config and workload of the patched bench, with two bad inputs
+     - pass
+   * - 19
+     - ``S`` above a shrunk ``W_eff`` after a parity drop, and a request met
+       wholly from its floor. The specification said that only shared
+       grants stop, but the grant rule ``S + s <= W_eff`` fails with
+       ``s = 0`` too, and the model did not check such grants against
+       ``W``.
+     - minor
+     - The specification's note is corrected, and the model checks every
+       grant against the rule, floor-only grants included.
+     - pool_limits (a floor request waits while ``S`` is above a lowered
+       ``W``)
+     - pass
+   * - 20
+     - The ECO's wires that come or go change the coupling of their
+       neighbours, so hold can fall at endpoints whose own nets the ECO did
+       not touch (0.36 ps on a clock trunk beside a new wire).
+     - minor
+     - None needed for margin: the block's worst hold slack is unchanged.
+       ``make eco-hold`` lists such endpoints apart and fails on any other
+       that loses slack.
+     - ``make eco-hold`` on release 1.1's top
+     - pass, up to 0.69 ps at neighbours, none elsewhere
 
 The review also recomputed these budgets and found them to hold: slice area
 at 54%, the 5:1 outline, the slice pins on one 88 um edge of M4, the M6 tracks

@@ -565,3 +565,36 @@ area for a synthesis run.
      - 0
      - 8,896.0
      - ``r28_release_1_0.rst``
+   * - R29
+     - ``cpe_slice``
+     - releases 1.0 and 1.1 from a clean clone, sign-off with the release
+       bars, PASS
+     - 147.0
+     - 0
+     - 9.7
+     - 0 (0)
+     - 0
+     - 2,503.5
+     - ``r29_release_1_1_eco.rst``
+   * - R29
+     - ``tinos_cpe``
+     - release 1.0's top rebuilt byte for byte in the same run, sign-off
+       with the release bars, PASS
+     - 130.4
+     - 0
+     - 8.6
+     - 0 (7)
+     - 0
+     - 8,896.0
+     - ``r29_release_1_1_eco.rst``
+   * - R29
+     - ``tinos_cpe_eco``
+     - release 1.1, the ECO on release 1.0's routed top, sign-off with the
+       release bars, PASS
+     - 130.0
+     - 0
+     - 8.6
+     - incremental only (the routes it read ran 3 tracks over)
+     - 0
+     - 8,907.7
+     - ``r29_release_1_1_eco.rst``
