@@ -259,7 +259,7 @@ eco-bench-pins: $(ECO_SRC)/.done
 ECO_BUILD := $(BUILD)/tinos_cpe_eco
 ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(SOURCES_tinos_cpe))
 ECO_START := $(BUILD)/tinos_cpe/12_finish.odb
-ECO_SCRIPTS := flow/lib/functional_eco.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/tinos_cpe/eco.tcl $(ECO_HOOK_FILES)
+ECO_SCRIPTS := flow/lib/functional_eco.tcl flow/lib/clock.tcl flow/lib/scan.tcl scripts/tsv.tcl flow/tinos_cpe/eco.tcl $(ECO_HOOK_FILES)
 ECO_CHECK_DIR := $(BUILD)/checks_eco
 ECO_FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$(corner).txt)
 

@@ -9,7 +9,7 @@ read_constraints
 set block [ord::get_db_block]
 set baseline_dead [unloaded_cells $block]
 set start [netlist_snapshot $block]
-lassign $start start_insts start_nets
+set start_insts [lindex $start 0]
 set kept_untouched [dont_touch_objects $block]
 
 # FILLERS
@@ -44,7 +44,7 @@ foreach name [lsort $added] {
   if {![string match DFF* [[$inst getMaster] getName]]} {
     continue
   }
-  set flop [swap_to_scan_twin $block $name]
+  set flop [replace_with_scan_twin $block $inst]
   set leaf [hang_on_nearest_leaf $block $flop leaves $leaf_limit]
   lassign [stitch_new_flop orders $flop $leaves] chain before
   puts "new flop $name: clock from $leaf, chain $chain after $before"

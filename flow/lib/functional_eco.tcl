@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. .. scripts tsv.tcl]
 
 # NETLIST SNAPSHOT
 # Every instance with its master, place and signal connections, and the
@@ -236,56 +237,25 @@ proc sweep_dead_cells {block baseline} {
 }
 
 # SCAN
-# A new flop becomes its scan twin under its own name and place.
-proc swap_to_scan_twin {block name} {
-  set inst [$block findInst $name]
-  set master [scan_twin [$inst getMaster]]
-  if {$master eq [$inst getMaster]} {
-    return $inst
-  }
-  set nets [dict create]
-  foreach pin {D CLK QN} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  lassign [$inst getLocation] x y
-  odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $block $master $name]
-  dict for {pin net} $nets {
-    if {$net ne "NULL"} {
-      [$flop findITerm $pin] connect $net
-    }
-  }
-  $flop setLocation $x $y
-  $flop setPlacementStatus PLACED
-  return $flop
-}
-
 # The chains of the start database in shift order, from the chain map that
 # its scan stage wrote.
 proc read_chain_orders {block folder} {
-  set orders [dict create]
   set heads [dict create]
-  set stream [open $folder/chains.tsv]
-  gets $stream
-  while {[gets $stream line] >= 0} {
-    set fields [split $line "\t"]
-    dict set heads [lindex $fields 1] [lindex $fields 6]
+  foreach row [read_tsv $folder/chains.tsv] {
+    dict set heads [dict get $row chain] [dict get $row tck_flops]
   }
-  close $stream
-  set stream [open $folder/flops.tsv]
-  gets $stream
-  while {[gets $stream line] >= 0} {
-    lassign [split $line "\t"] level chain position flop
+  set orders [dict create]
+  foreach row [read_tsv $folder/flops.tsv] {
+    set flop [dict get $row flop]
     set inst [$block findInst $flop]
     if {$inst eq "NULL"} {
       set inst [$block findInst [regsub -all {([\[\]])} $flop {\\\1}]]
     }
     if {$inst eq "NULL"} {
-      error "chain $chain names a flop that is not in the database: $flop"
+      error "chain [dict get $row chain] names a flop that is not in the database: $flop"
     }
-    dict lappend orders $chain $inst
+    dict lappend orders [dict get $row chain] $inst
   }
-  close $stream
   return [list $orders $heads]
 }
 

@@ -6,34 +6,49 @@ proc scan_twin {master} {
   return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
 }
 
+# A flop becomes its scan twin under its own name, connections and place,
+# and the new flop is returned; any other cell is returned as it is.
+proc replace_with_scan_twin {block inst} {
+  set master [scan_twin [$inst getMaster]]
+  if {$master eq [$inst getMaster]} {
+    return $inst
+  }
+  set name [$inst getName]
+  set nets [dict create]
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set placed [$inst isPlaced]
+  lassign [$inst getLocation] x y
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  if {$placed} {
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+  }
+  return $flop
+}
+
 # Each flop becomes the mux-D scan flop of the same drive and flavour, under
 # its own name. SDFH has only QN, as DFFHQN, so no output changes polarity.
 # Until the chains are stitched, SI takes the flop's own QN, which holds its
 # value in shift and adds no net.
 proc swap_scan_flops {scan_enable} {
-  set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_net [$block findNet $scan_enable]
   set swapped 0
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
+    if {![regexp {^DFFHQNx\d_ASAP7_75t_\w+$} [[$inst getMaster] getName]]} {
       continue
     }
-    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
-    set nets {}
-    foreach pin {D CLK QN} {
-      dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set scan_flop [odb::dbInst_create $block $scan_master $name]
-    dict for {pin net} $nets {
-      if {$net ne "NULL"} {
-        [$scan_flop findITerm $pin] connect $net
-      }
-    }
+    set scan_flop [replace_with_scan_twin $block $inst]
     [$scan_flop findITerm SE] connect $enable_net
-    set own_output [dict get $nets QN]
+    set own_output [[$scan_flop findITerm QN] getNet]
     if {$own_output ne "NULL"} {
       [$scan_flop findITerm SI] connect $own_output
     }
