@@ -1,31 +1,31 @@
 #!/usr/bin/env python3
 import argparse
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from scan_shift import CheckError, read_table  # noqa: E402
 
 RESOLUTION_PS = 0.1                        # the slack reports' last digit
-
-
-class CheckError(Exception):
-    pass
+COLUMNS = ["scene", "endpoint", "slack_ps", "touched"]
 
 
 def read_slacks(path, expect_flags):
     slacks = {}
     try:
-        with open(path) as stream:
-            header = stream.readline().rstrip("\n").split("\t")
-            if header != ["scene", "endpoint", "slack_ps", "touched"]:
-                raise CheckError(f"{path}: unexpected header {header}")
-            for number, line in enumerate(stream, start=2):
-                fields = line.rstrip("\n").split("\t")
-                if len(fields) != 4:
-                    raise CheckError(f"{path}:{number}: unreadable line")
-                scene, endpoint, slack, flag = fields
-                if expect_flags and flag not in ("touched", "coupled", "no"):
-                    raise CheckError(f"{path}:{number}: no touched flag")
-                slacks[(scene, endpoint)] = (float(slack), flag)
+        rows = read_table(path, COLUMNS)
     except OSError as error:
         raise CheckError(str(error))
+    for number, line, row in rows:
+        if list(row) != COLUMNS:
+            raise CheckError(f"{path}: unexpected header {list(row)}")
+        if expect_flags and row["touched"] not in ("touched", "coupled", "no"):
+            raise CheckError(f"{path}:{number}: no touched flag")
+        try:
+            slack = float(row["slack_ps"])
+        except ValueError:
+            raise CheckError(f"{path}:{number}: cannot read '{line}'")
+        slacks[(row["scene"], row["endpoint"])] = (slack, row["touched"])
     if not slacks:
         raise CheckError(f"{path} holds no endpoint")
     return slacks

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import sys
+from pathlib import Path
 
-
-class CheckError(Exception):
-    pass
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from scan_shift import CheckError  # noqa: E402
 
 
 # The wiring of every signal net of a DEF file, as the text of its entry.
