@@ -386,3 +386,14 @@ What failed, and what is not checked
 - The ECO's goals count the 6 hold buffers and the new logic, not the 124
   fillers that gave way and the ones that fill their gaps, which sign-off's
   frozen placement does not count either.
+
+After the release
+-----------------
+
+Two later commits tidy the ECO's code without changing an output: the
+floorplan stage and the ECO share one scan-twin swap and read the chain map
+with the project's TSV reader (00030fb), and the hold scripts use the table
+reader of ``scan_shift.py`` (16526dd). Built again on top of this run's
+build, the floorplan and scan stages of both levels and the ECO's stages
+reran and gave every DEF, GDS and netlist and release 1.1's chain map byte
+for byte as above; ``make checks checks-eco ci-floorplan`` passed.
