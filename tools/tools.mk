@@ -22,9 +22,10 @@ $(TOOL_VERSIONS): FORCE
 
 #   $(call synthesize,LEVEL[,SOURCES,FOLDER])
 # The level's own sources into its own build folder, unless others are given.
+# The netlist is named after the level's design (design_of, in the Makefile).
 synthesize = SYNTH_CONFIG=flow/$(1)/config.tcl SYNTH_SOURCES="$(or $(2),$(SOURCES_$(1)))" \
 	SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_OUT=$(or $(3),$(BUILD)/$(1))/synth \
-	$(GATESYN) $(SYNTH_SCRIPT) && cp $(or $(3),$(BUILD)/$(1))/synth/$(1).v $(or $(3),$(BUILD)/$(1))/synth.v
+	$(GATESYN) $(SYNTH_SCRIPT) && cp $(or $(3),$(BUILD)/$(1))/synth/$(call design_of,$(1)).v $(or $(3),$(BUILD)/$(1))/synth.v
 
 #   $(call layout,SCRIPT)
 layout = $(LAYPNR) -exit $(1)
