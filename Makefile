@@ -6,7 +6,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
 
 STAGE_TARGETS := synth floorplan pdn global scan place clock route final views ir handoff
-.PHONY: all eco eco-sources eco-bench eco-bench-pins bench-pins handoff-eco checks-eco eco-hold ci ci-flow ci-signoff ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-floorplan bench bench-fourstate xcheck prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
+.PHONY: all grade grade-bench grade-bench-pins handoff-1g checks-1g eco eco-sources eco-bench eco-bench-pins bench-pins handoff-eco checks-eco eco-hold ci ci-flow ci-signoff ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-floorplan bench bench-fourstate xcheck prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
 	$(foreach level,$(LEVELS),$(foreach target,$(STAGE_TARGETS),$(target)-$(level)))
 .DELETE_ON_ERROR:
 
@@ -27,8 +27,12 @@ CONSTRAINT_FILES := $(wildcard constraints/*.tcl)
 
 MODE_SDCS = $(filter-out %.views.sdc,$(wildcard constraints/$(1).*.sdc))
 FLOW_LIB := flow/lib/setup.tcl flow/lib/flow.tcl flow/lib/libraries.tcl flow/lib/reports.tcl
+# A speed grade's level (BASE_LEVEL_name) takes its base level's files,
+# which count among its inputs too, and keeps its design's name
+# (design_of) for the files that the tools write.
 flow_setup = flow/$(1)/config.tcl $(FLOW_LIB) $(call MODE_SDCS,$(1)) \
-	$(CONSTRAINT_FILES) $(FLOW_HOOK_FILES)
+	$(CONSTRAINT_FILES) $(FLOW_HOOK_FILES) $(if $(BASE_LEVEL_$(1)),$(sort $(wildcard flow/$(BASE_LEVEL_$(1))/*.tcl)))
+design_of = $(or $(BASE_LEVEL_$(1)),$(1))
 
 # STAGES
 # A stage is redone when the content of its inputs changes, whatever their
@@ -61,10 +65,10 @@ endef
 
 define layout_stages
 $(call stage,$(1),1_synth,$(SOURCES_$(1)) $(SDC_$(1)) $(CONSTRAINT_FILES) flow/$(1)/config.tcl flow/lib/libraries.tcl $(SYNTH_SCRIPT),\
-	$(SOURCES_$(1)) $(SDC_$(1)) $(CONSTRAINT_FILES) flow/$(1)/config.tcl flow/lib/libraries.tcl $(SYNTH_SCRIPT),\
+	$(SOURCES_$(1)) $(SDC_$(1)) $(CONSTRAINT_FILES) flow/$(1)/config.tcl $(if $(BASE_LEVEL_$(1)),flow/$(BASE_LEVEL_$(1))/config.tcl) flow/lib/libraries.tcl $(SYNTH_SCRIPT),\
 	$(call synthesize,$(1)))
 $(call stage,$(1),2_floorplan,$(BUILD)/$(1)/1_synth.stamp $(call flow_setup,$(1)) flow/lib/scan.tcl flow/$(1)/floorplan.tcl $(BLOCK_VIEWS_$(1)),\
-	$(BUILD)/$(1)/synth/$(1).v $(call flow_setup,$(1)) flow/lib/scan.tcl flow/$(1)/floorplan.tcl $(BLOCK_VIEWS_$(1)),\
+	$(BUILD)/$(1)/synth/$(call design_of,$(1)).v $(call flow_setup,$(1)) flow/lib/scan.tcl flow/$(1)/floorplan.tcl $(BLOCK_VIEWS_$(1)),\
 	$(call layout,flow/$(1)/floorplan.tcl))
 $(call layout_stage,$(1),3_pdn,2_floorplan,flow/$(1)/pdn.tcl)
 $(call layout_stage,$(1),4_global,3_pdn,flow/lib/global_place.tcl)
@@ -138,20 +142,20 @@ ir: $(BUILD)/cpe_slice/ir.stamp $(BUILD)/tinos_cpe/ir.stamp
 # the constraints of every mode, under build/handoff/LEVEL.
 #   $(call handoff_views,LEVEL[,FOLDER,OUT])
 # FOLDER, under the build folder, defaults to the level's name, and OUT to
-# build/handoff/LEVEL.
+# build/handoff/LEVEL. The files are named after the level's design.
 define handoff_views
 $(or $(3),$(BUILD)/handoff/$(1))/.done: $(BUILD)/$(or $(2),$(1))/12_finish.stamp $(BUILD)/$(or $(2),$(1))/views.stamp \
 		$(call MODE_SDCS,$(1)) $(CONSTRAINT_FILES) flow/lib/handoff_sdc.tcl flow/lib/handoff_constraints.tcl
 	@rm -rf $(or $(3),$(BUILD)/handoff/$(1)) && mkdir -p $(or $(3),$(BUILD)/handoff/$(1))/constraints
-	cp $(BUILD)/$(or $(2),$(1))/final.gds $(or $(3),$(BUILD)/handoff/$(1))/$(1).gds
-	cp $(BUILD)/$(or $(2),$(1))/abstract/$(1).lef $(or $(3),$(BUILD)/handoff/$(1))/$(1).lef
-	cp $(BUILD)/$(or $(2),$(1))/final.v $(or $(3),$(BUILD)/handoff/$(1))/$(1).v
-	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(or $(2),$(1))/abstract/$(1)_$(corner).lib $(BUILD)/$(or $(2),$(1))/abstract/$(1)_$(corner).spef $(or $(3),$(BUILD)/handoff/$(1))/;)
-	cp $(call MODE_SDCS,$(1)) constraints/cpe_common.tcl constraints/$(1).tcl $(or $(3),$(BUILD)/handoff/$(1))/constraints/
+	cp $(BUILD)/$(or $(2),$(1))/final.gds $(or $(3),$(BUILD)/handoff/$(1))/$(call design_of,$(1)).gds
+	cp $(BUILD)/$(or $(2),$(1))/abstract/$(call design_of,$(1)).lef $(or $(3),$(BUILD)/handoff/$(1))/$(call design_of,$(1)).lef
+	cp $(BUILD)/$(or $(2),$(1))/final.v $(or $(3),$(BUILD)/handoff/$(1))/$(call design_of,$(1)).v
+	$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(or $(2),$(1))/abstract/$(call design_of,$(1))_$(corner).lib $(BUILD)/$(or $(2),$(1))/abstract/$(call design_of,$(1))_$(corner).spef $(or $(3),$(BUILD)/handoff/$(1))/;)
+	cp $(call MODE_SDCS,$(1)) constraints/cpe_common.tcl constraints/$(call design_of,$(1)).tcl $(or $(3),$(BUILD)/handoff/$(1))/constraints/
 	$(foreach mode,$(patsubst constraints/$(1).%.sdc,%,$(call MODE_SDCS,$(1))),LEVEL=$(1) BUILD_DIR=$(BUILD)/$(or $(2),$(1)) MODE=$(mode) CORNER=SS \
 	  $(call layout,flow/lib/handoff_sdc.tcl) > $(BUILD)/$(or $(2),$(1))/logs/handoff_sdc_$(mode).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(or $(2),$(1))/logs/handoff_sdc_$(mode).log; exit 1; };)
-	tclsh flow/lib/handoff_constraints.tcl $(1) $(BUILD)/$(or $(2),$(1)) $(or $(3),$(BUILD)/handoff/$(1))/constraints
+	tclsh flow/lib/handoff_constraints.tcl $(1) $(BUILD)/$(or $(2),$(1)) $(or $(3),$(BUILD)/handoff/$(1))/constraints $(call design_of,$(1)).tcl
 	@touch $$@
 
 $(BUILD)/$(or $(2),$(1))/views.stamp: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(or $(2),$(1))/views_$(corner).stamp)
@@ -239,6 +243,9 @@ $(ECO_SRC)/.done: FORCE
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(ECO_COPIED) $(ECO_SRC)/ || exit 1; \
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done; \
 	python3 scripts/eco_design.py $(ECO_SRC)/designs/tinos_cpe.json $(ECO_SRC) > $(ECO_DESIGN) || exit 1; \
+	for level in $(GRADE_LEVELS); do \
+	  python3 scripts/eco_design.py $(ECO_SRC)/designs/$$level.json $(ECO_SRC) > $(ECO_DIR)/$$level.json || exit 1; \
+	done; \
 	echo $$hash > $@
 
 eco-sources: $(ECO_SRC)/.done
@@ -336,6 +343,131 @@ $(RELEASE_1_1)/flat_timing.txt: $(ECO_FLAT_REPORTS) scripts/flat_timing_report.t
 	tclsh scripts/flat_timing_report.tcl $@ $(ECO_FLAT_REPORTS)
 
 handoff-eco: handoff-tinos_cpe_eco $(RELEASE_1_1)/cpe_slice/.done $(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS) $(ECO_TABLES)
+
+# RELEASE 1.2: THE 1 GHz GRADE
+# The grade carries release 1.1's function, so both of its levels are
+# built from the patched copy of the sources, at 1,000 ps, each with the
+# grade's settings and constraints (flow/LEVEL_1g, constraints/LEVEL_1g),
+# which take the 850 MHz files where they are the same. The grade's top is
+# built on the grade's slice. The copy's design descriptions of the grade
+# name the patched files.
+GRADE_LEVELS := cpe_slice_1g tinos_cpe_1g
+BASE_LEVEL_cpe_slice_1g := cpe_slice
+BASE_LEVEL_tinos_cpe_1g := tinos_cpe
+$(foreach level,$(GRADE_LEVELS),$(eval SOURCES_$(level) := $(addprefix $(ECO_SRC)/,$(call design_field,$(level),d["files"]))))
+$(foreach level,$(GRADE_LEVELS),$(eval SDC_$(level) := $(call design_field,$(level),d["flow"]["sdc"])))
+
+$(ECO_SRC)/rtl/%.sv: $(ECO_SRC)/.done ;
+
+SLICE_ABSTRACT_1G := $(BUILD)/cpe_slice_1g/abstract
+BLOCK_VIEWS_tinos_cpe_1g := $(SLICE_ABSTRACT_1G)/cpe_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_ABSTRACT_1G)/cpe_slice_$(corner).lib)
+BLOCK_GDS_tinos_cpe_1g := $(BUILD)/cpe_slice_1g/final.gds
+BLOCK_POWER_tinos_cpe_1g := $(BUILD)/cpe_slice_1g/reports/ir.txt
+
+$(BLOCK_VIEWS_tinos_cpe_1g): views-cpe_slice_1g
+$(BLOCK_GDS_tinos_cpe_1g): final-cpe_slice_1g
+$(BLOCK_POWER_tinos_cpe_1g): ir-cpe_slice_1g
+
+.PHONY: $(foreach level,$(GRADE_LEVELS),$(foreach target,$(STAGE_TARGETS),$(target)-$(level)))
+$(foreach level,$(GRADE_LEVELS),$(eval $(call layout_stages,$(level))))
+
+grade: final-tinos_cpe_1g
+
+# The patched copy's bench at the grade's period, with and without the
+# watch of the slices' pins, each run in a folder of its own.
+GRADE_BENCH_DESIGN := designs/tinos_cpe_1g.json
+
+grade-bench: $(ECO_SRC)/.done
+	@status=0; for run in $(BENCH_RUNS); do BENCH_DESIGN=$(GRADE_BENCH_DESIGN) $(ECO_SRC)/tb/run.sh $$run verilator || status=1; done; exit $$status
+
+grade-bench-pins: $(ECO_SRC)/.done
+	@status=0; for run in $(BENCH_RUNS); do BENCH_PINS=1 BENCH_DESIGN=$(GRADE_BENCH_DESIGN) $(ECO_SRC)/tb/run.sh $$run verilator || status=1; done; exit $$status
+
+# Release 1.2's hand-off: the grade's views of both levels, its chain map
+# and its tables, in build/handoff/release_1_2.
+RELEASE_1_2 := $(BUILD)/handoff/release_1_2
+GRADE_CHECK_DIR := $(BUILD)/checks_1g
+GRADE_SCAN_MAP := $(RELEASE_1_2)/scan_chains.tsv
+GRADE_SCAN_FLOPS := $(RELEASE_1_2)/scan_flops.tsv
+GRADE_SLICE_PINS := $(RELEASE_1_2)/slice_pins.tsv
+GRADE_FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_$(corner).txt)
+GRADE_FLAT_PORTS := $(foreach corner,$(FLAT_CORNERS),$(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_$(corner)_ports.tsv)
+GRADE_BIST_LOG := $(ECO_SRC)/build/tb/tinos_cpe_1g/bist.verilator.log
+GRADE_TABLES := $(GRADE_SLICE_PINS) $(addprefix $(RELEASE_1_2)/,slice_placements.tsv bist_map.tsv flat_timing.txt)
+
+$(eval $(call handoff_views,cpe_slice_1g,cpe_slice_1g,$(RELEASE_1_2)/cpe_slice))
+$(eval $(call handoff_views,tinos_cpe_1g,tinos_cpe_1g,$(RELEASE_1_2)/tinos_cpe))
+
+$(GRADE_SCAN_MAP) $(GRADE_SCAN_FLOPS) &: $(BUILD)/cpe_slice_1g/5_scan.stamp $(BUILD)/tinos_cpe_1g/5_scan.stamp scripts/scan_chain_map.tcl \
+		scripts/tsv.tcl rtl/cpe_pkg.sv
+	@mkdir -p $(@D)
+	tclsh scripts/scan_chain_map.tcl $(BUILD)/cpe_slice_1g/scan/chains.tsv $(BUILD)/tinos_cpe_1g/scan/chains.tsv $(GRADE_SCAN_MAP) $(GRADE_SCAN_FLOPS)
+
+# The project's scripts read the grade's netlists, wires and constraints
+# through these.
+grade_levels = SLICE_NETLIST=$(BUILD)/cpe_slice_1g/final.v TOP_NETLIST=$(BUILD)/tinos_cpe_1g/final.v \
+	SLICE_SPEF=$(BUILD)/cpe_slice_1g/abstract/cpe_slice_$(1).spef TOP_SPEF=$(BUILD)/tinos_cpe_1g/abstract/tinos_cpe_$(1).spef \
+	$(foreach mode,func shift mbist,MODE_SDC_$(mode)=constraints/tinos_cpe_1g.$(mode).sdc)
+
+$(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_%.txt $(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_%_ports.tsv: $(BUILD)/cpe_slice_1g/views.stamp \
+		$(BUILD)/tinos_cpe_1g/views.stamp $(call MODE_SDCS,tinos_cpe_1g) $(CONSTRAINT_FILES) scripts/flat_timing.tcl scripts/flat_design.tcl
+	@mkdir -p $(GRADE_CHECK_DIR)
+	CORNER=$* CHECK_DIR=$(GRADE_CHECK_DIR) $(call grade_levels,$*) $(call layout,scripts/flat_timing.tcl) \
+	  > $(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_$*.log 2>&1 || { tail -20 $(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_$*.log; exit 1; }
+	@tail -1 $(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_$*.log
+
+$(GRADE_SLICE_PINS): $(BUILD)/cpe_slice_1g/12_finish.stamp $(call MODE_SDCS,cpe_slice_1g) $(CONSTRAINT_FILES) \
+		doc/specification.rst scripts/slice_pins.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	LEVEL=cpe_slice_1g BUILD_DIR=$(BUILD)/cpe_slice_1g CORNER=SS PINS_OUT=$@ SPEC=doc/specification.rst \
+	  $(call layout,scripts/slice_pins.tcl) > $(HANDOFF_LOGS)/slice_pins_1_2.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/slice_pins_1_2.log; exit 1; }
+	@tail -2 $(HANDOFF_LOGS)/slice_pins_1_2.log
+
+$(RELEASE_1_2)/slice_placements.tsv: $(GRADE_SLICE_PINS) $(GRADE_FLAT_PORTS) $(BUILD)/tinos_cpe_1g/12_finish.stamp scripts/slice_placements.tcl scripts/tsv.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	TOP_DB=$(BUILD)/tinos_cpe_1g/final.odb SLICE_PINS=$(GRADE_SLICE_PINS) FLAT_PORTS="$(GRADE_FLAT_PORTS)" PLACEMENTS_OUT=$@ \
+	  $(call layout,scripts/slice_placements.tcl) > $(HANDOFF_LOGS)/slice_placements_1_2.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/slice_placements_1_2.log; exit 1; }
+	@grep -E '^(u_slice|SLICE)' $(HANDOFF_LOGS)/slice_placements_1_2.log
+
+$(GRADE_BIST_LOG): $(ECO_SRC)/.done
+	BENCH_DESIGN=$(GRADE_BENCH_DESIGN) $(ECO_SRC)/tb/run.sh bist verilator
+
+$(RELEASE_1_2)/bist_map.tsv: $(BUILD)/cpe_slice_1g/12_finish.stamp $(BUILD)/tinos_cpe_1g/12_finish.stamp doc/interface.rst \
+		scripts/bist_map.py scripts/scan_shift.py $(GRADE_BIST_LOG)
+	@mkdir -p $(@D)
+	python3 scripts/bist_map.py $(BUILD)/tinos_cpe_1g/final.v $(BUILD)/cpe_slice_1g/final.v --out $@ \
+	  --interface doc/interface.rst --bench-log $(GRADE_BIST_LOG)
+
+$(RELEASE_1_2)/flat_timing.txt: $(GRADE_FLAT_REPORTS) scripts/flat_timing_report.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/flat_timing_report.tcl $@ $(GRADE_FLAT_REPORTS)
+
+handoff-1g: handoff-cpe_slice_1g handoff-tinos_cpe_1g $(GRADE_SCAN_MAP) $(GRADE_SCAN_FLOPS) $(GRADE_TABLES)
+
+# The grade's checks: those of make checks on the grade's two levels at
+# 1,000 ps, the four-state run on its RTL, both floorplan checks (the
+# slice's against the grade's utilization ceiling), the IR sum, and the
+# BIST map and slice placements of its hand-off, in build/checks_1g.
+checks-1g: $(BUILD)/cpe_slice_1g/views.stamp $(BUILD)/tinos_cpe_1g/views.stamp $(GRADE_SCAN_MAP) $(GRADE_SCAN_FLOPS) $(ECO_SRC)/.done \
+		$(BUILD)/cpe_slice_1g/ir.stamp $(BUILD)/tinos_cpe_1g/ir.stamp
+	@mkdir -p $(GRADE_CHECK_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory $(GRADE_FLAT_REPORTS) || status=1; \
+	CHECK_DIR=$(GRADE_CHECK_DIR) $(call grade_levels,SS) $(call layout,scripts/slvt_share.tcl) || status=1; \
+	CHECK_DIR=$(GRADE_CHECK_DIR) $(call grade_levels,SS) $(call layout,scripts/macro_slack.tcl) || status=1; \
+	CHECK_DIR=$(GRADE_CHECK_DIR) $(call grade_levels,SS) $(call layout,scripts/clock_report.tcl) || status=1; \
+	python3 scripts/scan_shift.py tinos_cpe $(GRADE_SCAN_MAP) $(BUILD)/tinos_cpe_1g/final.v $(BUILD)/cpe_slice_1g/final.v \
+	  --flops $(GRADE_SCAN_FLOPS) --out $(GRADE_CHECK_DIR)/scan || status=1; \
+	XCHECK_DESIGN=$(ECO_DIR)/tinos_cpe_1g.json $(MAKE) --no-print-directory xcheck || status=1; \
+	LEVEL=tinos_cpe_1g SLICE_DEF=$(BUILD)/cpe_slice_1g/5_scan.def PLACED_DEF=$(BUILD)/tinos_cpe_1g/5_scan.def \
+	  $(call layout,scripts/check_floorplan.tcl) || status=1; \
+	LEVEL=cpe_slice_1g PLACED_DEF=$(BUILD)/cpe_slice_1g/5_scan.def FLOORPLAN_DEF=$(BUILD)/cpe_slice_1g/2_floorplan.def \
+	  $(call layout,scripts/check_floorplan.tcl) || status=1; \
+	tclsh scripts/ir_budget.tcl $(BUILD)/cpe_slice_1g/reports/ir.txt $(BUILD)/tinos_cpe_1g/reports/ir.txt || status=1; \
+	$(MAKE) --no-print-directory $(RELEASE_1_2)/bist_map.tsv $(RELEASE_1_2)/slice_placements.tsv || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The slice through global placement, its landing checks, and a proof that

@@ -1,6 +1,9 @@
 # CLOCKS
 
-set core_period [expr {$sdc_mode eq "shift" ? 10000 : 1176}]
+# The core clock runs at the grade's period in func and mbist, which each
+# mode's file sets in sdc_core_period (1,176 ps, or 1,000 ps in the 1 GHz
+# grade), and at 10 ns in shift.
+set core_period [expr {$sdc_mode eq "shift" ? 10000 : $sdc_core_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 
 source [file join [file dirname [info script]] cpe_common.tcl]

@@ -1,3 +1,4 @@
 set sdc_mode shift
 set sdc_with_drivers 1
+set sdc_core_period 1176
 source [file join [file dirname [info script]] tinos_cpe.tcl]

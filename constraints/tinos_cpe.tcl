@@ -1,6 +1,9 @@
 # CLOCKS
 
-set core_period [expr {$sdc_mode eq "shift" ? 10000 : 1176}]
+# The core clock runs at the grade's period in func and mbist, which each
+# mode's file sets in sdc_core_period (1,176 ps, or 1,000 ps in the 1 GHz
+# grade), and at 10 ns in shift.
+set core_period [expr {$sdc_mode eq "shift" ? 10000 : $sdc_core_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 
 # In shift the tck registers take clk through their clock mux (scan_mode is
@@ -94,7 +97,7 @@ set_output_delay {*}$core_arrival -min 0 $scan_outputs
 # Both resets are asynchronous and go only to their synchronizers. Their
 # wires are bounded to one functional clk cycle in every mode, with no hold
 # check.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n tck_rst_n}]
+set_max_delay -ignore_clock_latency $sdc_core_period -from [get_ports {rst_n tck_rst_n}]
 set_false_path -hold -from [get_ports {rst_n tck_rst_n}]
 
 # CLK AND TCK CROSSINGS
@@ -105,8 +108,8 @@ set_false_path -hold -from [get_ports {rst_n tck_rst_n}]
 # both run on clk. Each direction is bounded to one clk cycle with no hold
 # check.
 if {$sdc_mode ne "shift"} {
-    set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks tck]
-    set_max_delay -ignore_clock_latency 1176 -from [get_clocks tck] -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency $sdc_core_period -from [get_clocks clk] -to [get_clocks tck]
+    set_max_delay -ignore_clock_latency $sdc_core_period -from [get_clocks tck] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
     set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 }

@@ -11,7 +11,7 @@ case_patch=${1:-}
 # The design is the project's, or the one whose description XCHECK_DESIGN
 # names (the ECO's patched copy), each with a folder of its own.
 design=${XCHECK_DESIGN:-designs/tinos_cpe.json}
-name=xcheck${XCHECK_DESIGN:+_$(basename "$(dirname "$design")")}
+name=xcheck${XCHECK_DESIGN:+_$(basename "$(dirname "$design")")_$(basename "$design" .json)}
 out=build/verif/$name${case_patch:+/$(basename "$case_patch" .patch)}
 rm -rf "$out"
 mkdir -p "$out"

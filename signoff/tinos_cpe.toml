@@ -1,4 +1,4 @@
-include = ["signoff/tinos_cpe.limits.toml", "signoff/tinos_cpe.setup.toml"]
+include = ["signoff/tinos_cpe.limits.toml", "signoff/tinos_cpe.setup.toml", "signoff/tinos_cpe.common.toml"]
 design = "designs/tinos_cpe.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/tinos_cpe.limits.toml", "signoff/tinos_cpe.setup.toml"]
+include = ["signoff/tinos_cpe.limits.toml", "signoff/tinos_cpe.setup.toml", "signoff/tinos_cpe.common.toml"]
 name = "tinos_cpe_eco"
 design = "build/eco/tinos_cpe.json"
 

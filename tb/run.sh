@@ -2,9 +2,17 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-run=${1:?usage: [BENCH_PINS=1] tb/run.sh RUN [verilator|fourstate]}
+run=${1:?usage: [BENCH_PINS=1] [BENCH_DESIGN=designs/NAME.json] tb/run.sh RUN [verilator|fourstate]}
 simulator=${2:-verilator}
-out=build/tb
+
+# A speed grade's runs take its own design description, for its clock
+# period, and keep their builds and logs apart.
+design=${BENCH_DESIGN:-designs/tinos_cpe.json}
+if [ "$design" = designs/tinos_cpe.json ]; then
+  out=build/tb
+else
+  out=build/tb/$(basename "$design" .json)
+fi
 mkdir -p "$out"
 
 # With BENCH_PINS=1 the watch of the slice pins is bound into the bench, which
@@ -21,18 +29,18 @@ fi
 
 # FILES AND PLUSARGS
 # The design's files, the macro and cell models, then the bench, all from
-# designs/tinos_cpe.json. The run's plusargs are the entry with +test=RUN.
-python3 - "$run" "$out" "$files" $watch <<'EOF'
+# the design description. The run's plusargs are the entry with +test=RUN.
+python3 - "$run" "$out" "$files" "$design" $watch <<'EOF'
 import json, sys
-run, out, files = sys.argv[1:4]
-design = json.load(open("designs/tinos_cpe.json"))
+run, out, files, design_path = sys.argv[1:5]
+design = json.load(open(design_path))
 bench = design["bench"]
 models = ["sim/fakeregfile_128x64.v", "sim/fakeram_256x64.v", "sim/kit_cells.v"]
 with open(files, "w") as f:
-    f.write("\n".join(design["files"] + models + bench["files"] + sys.argv[4:]) + "\n")
+    f.write("\n".join(design["files"] + models + bench["files"] + sys.argv[5:]) + "\n")
 entries = [p for p in bench["plusargs"] if f"+test={run}" in p.split()]
 if len(entries) != 1:
-    sys.exit(f"no run named {run} in designs/tinos_cpe.json")
+    sys.exit(f"no run named {run} in {design_path}")
 period = design["clocks"][0]["period_ns"]
 open(f"{out}/{run}.args", "w").write(f"{entries[0]} +period_ns={period}\n")
 EOF

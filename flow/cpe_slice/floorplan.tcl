@@ -8,7 +8,9 @@ set block [ord::get_db_block]
 # The core height is fixed, and the width gives the starting utilization
 # over the synthesized cells and the macros, rounded up to whole sites and
 # M5 tracks so that the slice can be placed on the top's grid. Each flop
-# counts at the area of the scan flop that replaces it below.
+# counts at the area of the scan flop that replaces it below. A speed
+# grade keeps the released outline, whose core width its settings give
+# (fixed_core_width), and the utilization below is then its own.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,7 +23,11 @@ foreach inst [$block getInsts] {
   }
 }
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_height / $macro_grid_x)) * round($macro_grid_x / $site_width)}]
+if {[info exists fixed_core_width]} {
+  set core_sites [expr {round($fixed_core_width / $site_width)}]
+} else {
+  set core_sites [expr {int(ceil(($cell_area + $macro_area) / $utilization / $core_height / $macro_grid_x)) * round($macro_grid_x / $site_width)}]
+}
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -41,9 +41,18 @@ proc read_lefs {} {
   }
 }
 
-proc mode_sdc {mode} {
+# Each mode's constraints are constraints/NAME.MODE.sdc, where NAME is the
+# design's, or the speed grade's (constraint_name in the grade's settings).
+proc constraint_name {} {
   global design
-  return constraints/$design.$mode.sdc
+  if {[info exists ::constraint_name]} {
+    return $::constraint_name
+  }
+  return $design
+}
+
+proc mode_sdc {mode} {
+  return constraints/[constraint_name].$mode.sdc
 }
 
 proc read_mode_constraints {} {

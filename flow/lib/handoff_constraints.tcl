@@ -1,10 +1,14 @@
-# Usage: tclsh flow/lib/handoff_constraints.tcl LEVEL LEVEL_BUILD_DIR HANDOFF_CONSTRAINT_DIR
+# Usage: tclsh flow/lib/handoff_constraints.tcl LEVEL LEVEL_BUILD_DIR HANDOFF_CONSTRAINT_DIR [CONSTRAINT_FILE]
 #
 # Makes the hand-off constraints of a level stand without the sign-off
 # command: writes mean_arrival.tcl, which gives at_mean_arrival the
 # reference pin that flow/lib/handoff_sdc.tcl found for each mode, and
-# points the level's constraint file at it.
-lassign $argv level build_dir out_dir
+# points the level's constraint file (LEVEL.tcl, or the one named, which a
+# speed grade's modes share with the base level) at it.
+lassign $argv level build_dir out_dir constraint_file
+if {$constraint_file eq ""} {
+  set constraint_file $level.tcl
+}
 
 # The modes are those whose SDC the hand-off holds.
 set pins {}
@@ -33,7 +37,7 @@ puts $stream "  return \[list -clock \$clock -reference_pin \[get_pins \[dict ge
 puts $stream "}"
 close $stream
 
-set path $out_dir/$level.tcl
+set path $out_dir/$constraint_file
 set stream [open $path]
 set text [read $stream]
 close $stream

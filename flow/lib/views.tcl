@@ -16,7 +16,7 @@ file mkdir $folder
 set spef $folder/${design}_$corner.spef
 extract_routed_parasitics $spef
 set ::clock_tree_built 1
-read_sdc constraints/$design.views.sdc
+read_sdc constraints/[constraint_name].views.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 

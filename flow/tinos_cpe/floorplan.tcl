@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 # slice's. The pool region is as wide as the top's own cells need to fill
 # the placeable area at the starting utilization, where that area is all
 # the core outside the slices and the halos of the slices and macros; the
-# strip and the channels count as placeable too.
+# strip and the channels count as placeable too. A speed grade keeps the
+# released outline, whose pool width its settings give (fixed_pool_width).
 set slices [instances_of cpe_slice]
 set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
 set slice_height [microns [[[lindex $slices 0] getMaster] getHeight]]
@@ -33,7 +34,11 @@ foreach inst [$block getInsts] {
   }
 }
 set top_width [expr {($cell_area / $utilization + $halo_area) / $core_height}]
-set pool_width [expr {ceil(($top_width - $test_strip - 2 * $slice_channel) / $macro_grid_x) * $macro_grid_x}]
+if {[info exists fixed_pool_width]} {
+  set pool_width $fixed_pool_width
+} else {
+  set pool_width [expr {ceil(($top_width - $test_strip - 2 * $slice_channel) / $macro_grid_x) * $macro_grid_x}]
+}
 set core_width [expr {$test_strip + 4 * $slice_width + 2 * $slice_channel + $pool_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -1,0 +1,2 @@
+# The 1 GHz grade takes the 850 MHz grade's file as it is.
+source [file join [file dirname [info script]] .. cpe_slice floorplan.tcl]
