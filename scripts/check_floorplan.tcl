@@ -2,6 +2,7 @@
 
 set target_utilization 0.54
 set utilization_tolerance 0.005
+set grade_utilization_ceiling 0.61         ;# fixed grade outline, set by the trials of R30, section Slice area
 set channel_limit_um 12.0
 set chain_limit 40
 set chain_spread 0.10
@@ -200,8 +201,9 @@ proc check_macros {block halo} {
 
 # SCAN CHAINS
 
+# Repair may buffer a long scan link with the kit's clock inverters too.
 proc is_repeater {master} {
-    return [regexp {^(BUF|INV|HB)} [$master getName]]
+    return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
 }
 
 # Follows one chain from a scan input port to a scan output port, through
@@ -282,13 +284,20 @@ if {[catch {
     }
     set level $::env(LEVEL)
     source flow/$level/config.tcl
+    if {$design ni {cpe_slice tinos_cpe}} {
+        error "flow/$level/config.tcl names design $design, neither the slice nor the top"
+    }
     source flow/lib/libraries.tcl
     read_views
 
     # FLOW SETTINGS
 
-    if {$level eq "cpe_slice"} {
-        judge "setting utilization" $utilization $target_utilization [expr {$utilization == $target_utilization}]
+    # A speed grade's slice keeps the released outline, which its settings
+    # give, so the utilization that once sized the outline is not judged.
+    if {$design eq "cpe_slice"} {
+        if {![info exists fixed_core_width]} {
+            judge "setting utilization" $utilization $target_utilization [expr {$utilization == $target_utilization}]
+        }
         judge "setting signal layers" $signal_layers "up to M$slice_top_layer" [expr {[range_top $signal_layers] <= $slice_top_layer}]
         judge "setting clock layers" $clock_layers "up to M$slice_top_layer" [expr {[range_top $clock_layers] <= $slice_top_layer}]
         judge "setting pin layer" $pin_layer M4 [expr {$pin_layer eq "M4"}]
@@ -302,7 +311,7 @@ if {[catch {
 
     # STARTING UTILIZATION
 
-    if {$level eq "cpe_slice"} {
+    if {$design eq "cpe_slice"} {
         set block [load_layout $::env(FLOORPLAN_DEF)]
         set cell_area 0.0
         set macro_area 0.0
@@ -319,9 +328,16 @@ if {[catch {
         set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
         set start [expr {($cell_area + $macro_area) / $core_area}]
         puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
-        judge "starting utilization" [format %.3f $start] \
-            [format "%.3f to %.3f" [expr {$target_utilization - $utilization_tolerance}] [expr {$target_utilization + $utilization_tolerance}]] \
-            [expr {abs($start - $target_utilization) <= $utilization_tolerance}]
+        if {[info exists fixed_core_width]} {
+            set headroom [expr {$grade_utilization_ceiling * $core_area - $cell_area - $macro_area}]
+            puts [format "floorplan: headroom %.1f um2 of cells under the ceiling" $headroom]
+            judge "starting utilization" [format %.3f $start] [format "at most %.3f" $grade_utilization_ceiling] \
+                [expr {$start <= $grade_utilization_ceiling}]
+        } else {
+            judge "starting utilization" [format %.3f $start] \
+                [format "%.3f to %.3f" [expr {$target_utilization - $utilization_tolerance}] [expr {$target_utilization + $utilization_tolerance}]] \
+                [expr {abs($start - $target_utilization) <= $utilization_tolerance}]
+        }
     }
 
     # SLICE CHAINS
@@ -329,7 +345,7 @@ if {[catch {
     # The top's own chains are balanced against the slice's, so the top
     # reads the placed slice first.
     set slice_chains {}
-    if {$level eq "tinos_cpe"} {
+    if {$design eq "tinos_cpe"} {
         set block [load_layout $::env(SLICE_DEF)]
         set slice_chains [chain_lengths $block]
     }
@@ -339,7 +355,7 @@ if {[catch {
     set block [load_layout $::env(PLACED_DEF)]
     set die [$block getDieArea]
 
-    if {$level eq "cpe_slice"} {
+    if {$design eq "cpe_slice"} {
         set wrong {}
         foreach bterm [signal_ports $block *] {
             lassign [port_place $block $bterm] side layer
@@ -422,7 +438,7 @@ if {[catch {
         }
         lappend lengths $length
     }
-    if {$level eq "tinos_cpe"} {
+    if {$design eq "tinos_cpe"} {
         set slice_lengths {}
         dict for {port found} $slice_chains {
             lassign $found length
@@ -455,7 +471,7 @@ if {[catch {
 
     # ROUTING LAYERS
 
-    set top_allowed [expr {$level eq "cpe_slice" ? $slice_top_layer : 7}]
+    set top_allowed [expr {$design eq "cpe_slice" ? $slice_top_layer : 7}]
     set highest 0
     set highest_supply 0
     set definition [open $::env(PLACED_DEF)]
@@ -479,7 +495,7 @@ if {[catch {
     }
     close $definition
     judge "highest signal wire" [expr {$highest ? "M$highest" : "none yet"}] "up to M$top_allowed" [expr {$highest <= $top_allowed}]
-    if {$level eq "cpe_slice"} {
+    if {$design eq "cpe_slice"} {
         judge "highest supply wire" "M$highest_supply" "up to M$slice_top_layer" [expr {$highest_supply <= $slice_top_layer}]
     }
 } error]} {
