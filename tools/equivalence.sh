@@ -22,7 +22,14 @@ puts [join [lmap file \$files {string cat ' \$file '}] ", "]
 TCL
 )
 
-sed -e "s|@TOP@|$level|g" -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|${THREADS:-8}|" \
+# A speed grade's level keeps its design's module name.
+top=$(tclsh <<TCL
+source flow/$level/config.tcl
+puts \$design
+TCL
+)
+
+sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|$liberty|" -e "s|@THREADS@|${THREADS:-8}|" \
   tools/equivalence.yaml > "$folder/job.yaml"
 cd "$folder"
 ${EQCHECK:-eqcheck} --config job.yaml
