@@ -6,7 +6,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
 
 STAGE_TARGETS := synth floorplan pdn global scan place clock route final views ir handoff
-.PHONY: all grade grade-bench grade-bench-pins handoff-1g checks-1g eco eco-sources eco-bench eco-bench-pins bench-pins handoff-eco checks-eco eco-hold ci ci-flow ci-signoff ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-floorplan bench bench-fourstate xcheck prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
+.PHONY: all grade grade-bench grade-bench-pins handoff-1g checks-1g eco eco-sources eco-bench eco-bench-pins bench-pins handoff-eco checks-eco eco-hold ci ci-flow ci-flow-1g ci-signoff ci-signoff-1g ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-floorplan bench bench-fourstate xcheck prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
 	$(foreach level,$(LEVELS),$(foreach target,$(STAGE_TARGETS),$(target)-$(level)))
 .DELETE_ON_ERROR:
 
@@ -220,7 +220,7 @@ $(FLAT_TIMING): $(FLAT_REPORTS) scripts/flat_timing_report.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/flat_timing_report.tcl $@ $(FLAT_REPORTS)
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-eco $(SCAN_MAP) $(SCAN_FLOPS) $(SLICE_PINS) $(SLICE_PLACEMENTS) $(BIST_MAP) $(FLAT_TIMING)
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-eco handoff-1g $(SCAN_MAP) $(SCAN_FLOPS) $(SLICE_PINS) $(SLICE_PLACEMENTS) $(BIST_MAP) $(FLAT_TIMING)
 
 # ECO SOURCES
 # Release 1.1 is an ECO on release 1.0's routed top. Its RTL, model and
@@ -481,6 +481,16 @@ $(eval $(call stage,cpe_slice,equivalence,$(BUILD)/cpe_slice/check.stamp $(EQUIV
 
 ci-flow: $(BUILD)/cpe_slice/equivalence.stamp
 
+# The same for the grade's slice.
+$(eval $(call stage,cpe_slice_1g,check,$(BUILD)/cpe_slice_1g/4_global.stamp $(call flow_setup,cpe_slice_1g) flow/lib/checks.tcl flow/cpe_slice_1g/check.tcl,\
+	$(BUILD)/cpe_slice_1g/4_global.odb $(call flow_setup,cpe_slice_1g) flow/lib/checks.tcl flow/cpe_slice_1g/check.tcl,\
+	$(call layout,flow/cpe_slice_1g/check.tcl)))
+$(eval $(call stage,cpe_slice_1g,equivalence,$(BUILD)/cpe_slice_1g/check.stamp $(EQUIVALENCE_FILES),\
+	$(BUILD)/cpe_slice_1g/4_global.v $(BUILD)/cpe_slice_1g/synth/reference.v $(EQUIVALENCE_FILES),\
+	$(call prove_equal,cpe_slice_1g,$(BUILD)/cpe_slice_1g/4_global.v)))
+
+ci-flow-1g: $(BUILD)/cpe_slice_1g/equivalence.stamp
+
 # Sign-off's own landing checks at each level: the locked limits, the
 # design description, the bench, coverage and mutants, then the constraints
 # and taps of the placed slice and of the top's netlist. The two levels run
@@ -500,12 +510,23 @@ ci-signoff-tinos_cpe: $(BUILD)/tinos_cpe/1_synth.stamp
 ci-signoff-eco: $(ECO_SRC)/.done
 	signoff run signoff/tinos_cpe_eco.toml --only lock,design,bench --out $(CI_DIR)/tinos_cpe_eco
 
-ci-signoff:
-	$(MAKE) -j3 ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco
+# The grade's configurations check their limits, design and bench (at the
+# grade's period, on the patched copy), and the grade's slice its early
+# sign-off.
+ci-signoff-1g: $(BUILD)/cpe_slice_1g/5_scan.stamp $(ECO_SRC)/.done
+	signoff run signoff/cpe_slice_1g.toml --only lock,design,bench --out $(CI_DIR)/cpe_slice_1g
+	signoff run signoff/cpe_slice_1g.toml --early $(BUILD)/cpe_slice_1g/5_scan.def --out $(CI_DIR)/cpe_slice_1g.early
+	signoff run signoff/tinos_cpe_1g.toml --only lock,design,bench --out $(CI_DIR)/tinos_cpe_1g
 
-# The placed and stitched slice against the floorplan and scan targets.
-ci-floorplan: $(BUILD)/cpe_slice/5_scan.stamp
+ci-signoff:
+	$(MAKE) -j4 ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-signoff-1g
+
+# The placed and stitched slice of each grade against the floorplan and
+# scan targets.
+ci-floorplan: $(BUILD)/cpe_slice/5_scan.stamp $(BUILD)/cpe_slice_1g/5_scan.stamp
 	LEVEL=cpe_slice PLACED_DEF=$(BUILD)/cpe_slice/5_scan.def FLOORPLAN_DEF=$(BUILD)/cpe_slice/2_floorplan.def \
+	  $(call layout,scripts/check_floorplan.tcl)
+	LEVEL=cpe_slice_1g PLACED_DEF=$(BUILD)/cpe_slice_1g/5_scan.def FLOORPLAN_DEF=$(BUILD)/cpe_slice_1g/2_floorplan.def \
 	  $(call layout,scripts/check_floorplan.tcl)
 
 # FUNCTIONAL CHECKS
@@ -540,7 +561,7 @@ prove:
 prove-mutants:
 	scripts/prove_mutants.sh $(MUTANT_PATCH)
 
-ci: ci-flow ci-floorplan bench-fourstate bench-pins eco-bench-pins xcheck prove prove-mutants ci-signoff
+ci: ci-flow ci-flow-1g ci-floorplan bench-fourstate bench-pins eco-bench-pins grade-bench-pins xcheck prove prove-mutants ci-signoff
 
 # PROJECT CHECKS
 # The targets that sign-off does not measure, each judged by its own
@@ -612,19 +633,20 @@ eco-hold: $(BUILD)/tinos_cpe/views.stamp $(ECO_BUILD)/views.stamp scripts/eco_ho
 
 # SIGN-OFF
 # Every level from its sources to GDS and its hand-off views, the ECO of
-# release 1.1 on the top, then each configuration's whole sign-off run (the
-# slice, release 1.0's top, release 1.1's top) and the project's own checks
-# of both releases, one after the other, since a top's run takes most of
-# the machine's memory. The first configuration that is not SIGNOFF PASS
+# release 1.1 on the top, the 1 GHz grade's levels, then each
+# configuration's whole sign-off run (the slice, release 1.0's top, release
+# 1.1's top, the grade's slice and top) and the project's own checks of
+# every release, one after the other, since a top's run takes most of the
+# machine's memory. The first configuration that is not SIGNOFF PASS
 # stops the target. SIGNOFF_FLAGS passes
 # more options to each run: a release takes --release, for the release
 # bars, under which the figures must lie near those of runs/signoff.csv,
 # which a run of its own with --record writes beforehand.
 SIGNOFF_LOG_DIR := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := $(LEVELS) tinos_cpe_eco
+SIGNOFF_CONFIGS := $(LEVELS) tinos_cpe_eco $(GRADE_LEVELS)
 
-signoff: handoff ir $(ECO_BUILD)/ir.stamp
+signoff: handoff ir $(ECO_BUILD)/ir.stamp $(BUILD)/cpe_slice_1g/ir.stamp $(BUILD)/tinos_cpe_1g/ir.stamp
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOG_DIR)/$$config.log; \
@@ -632,7 +654,7 @@ signoff: handoff ir $(ECO_BUILD)/ir.stamp
 	    echo "make signoff: $$config is not signed off, see $(SIGNOFF_LOG_DIR)/$$config.log"; exit 1; \
 	  fi; \
 	done
-	$(MAKE) checks checks-eco ci-floorplan
+	$(MAKE) checks checks-eco checks-1g ci-floorplan
 
 # PICTURES
 # The wiring of each level at the width it takes in the README, with the
@@ -644,8 +666,10 @@ IMAGE_WIDTH_cpe_slice := 480
 IMAGE_WIDTH_tinos_cpe := 960
 IMAGE_WIDTH_tinos_cpe_eco := 960
 IMAGE_LEVEL_tinos_cpe_eco := tinos_cpe
+IMAGE_WIDTH_cpe_slice_1g := 480
+IMAGE_WIDTH_tinos_cpe_1g := 960
 
-images: runs/cpe_slice.png runs/tinos_cpe.png runs/tinos_cpe_eco.png
+images: runs/cpe_slice.png runs/tinos_cpe.png runs/tinos_cpe_eco.png runs/cpe_slice_1g.png runs/tinos_cpe_1g.png
 
 runs/%.png: $(BUILD)/%/12_finish.stamp flow/lib/image.tcl flow/lib/image.py
 	@mkdir -p $(BUILD)/images
