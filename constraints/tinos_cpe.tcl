@@ -77,10 +77,15 @@ if {$sdc_mode eq "shift"} {
 
 # SCAN
 
-# Shift leaves 4 of its 10 ns outside the block. The other modes keep the
-# same 40% of their cycle on the scan ports, which carry no data there, so
-# every chain stays a timed port path in every mode.
-set scan_delay [expr {0.4 * $core_period}]
+# Shift leaves 4 of its 10 ns outside the block. The other modes keep a
+# share of their cycle on the scan ports, which carry no data there, so
+# every chain stays a timed port path in every mode: 40% at 850 MHz, and
+# 30% in the 1 GHz grade (sdc_scan_share in each mode's file). In func the
+# head of the tck chain is timed by the clk to tck bound below, counted
+# from the port, while in shift its flops take clk through the tck clock
+# mux, about 50 ps after the other registers, and need that much hold
+# delay at the port. At 1,000 ps a 40% share left no room for both.
+set scan_delay [expr {$sdc_mode eq "shift" ? 4000 : $sdc_scan_share * $core_period}]
 if {$sdc_mode eq "shift"} {
     set scan_inputs [get_ports {scan_en scan_in*}]
 } else {

@@ -1,4 +1,5 @@
 set sdc_mode func
 set sdc_with_drivers 0
 set sdc_core_period 1000
+set sdc_scan_share 0.3
 source [file join [file dirname [info script]] tinos_cpe.tcl]

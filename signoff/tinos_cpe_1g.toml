@@ -35,11 +35,11 @@ report = "build/signoff/cpe_slice_1g/report.json"
 
 # PORT BUDGETS
 
-[[timing.port]]                # scan ports outside shift keep shift's 40% of the cycle
+[[timing.port]]                # scan ports outside shift keep 30% of the cycle, which leaves the head of the tck chain room for its hold delay in shift
 name = ["scan_in", "scan_out"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 # DROP-IN
 # The grade is a drop-in for release 1.1: the chip takes either grade
