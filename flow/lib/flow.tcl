@@ -84,6 +84,27 @@ proc read_constraints {} {
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $dont_use_place
+  if {[info exists ::macro_repair_derate]} {
+    derate_macro_reads $::macro_repair_derate
+  }
+}
+
+# Repair aims at zero slack, but the specification keeps a margin on every
+# macro path. Where a grade has little to spare there, the layout stages
+# time the SRAMs with a larger late derate than sign-off's, so that their
+# read paths are repaired to the margin.
+proc derate_macro_reads {derate} {
+  global modes macro_masters
+  foreach mode $modes {
+    set_mode $mode
+    foreach macro $macro_masters {
+      set cells [get_lib_cells -quiet */$macro]
+      if {[llength $cells]} {
+        set_timing_derate -cell_delay -late $derate $cells
+      }
+    }
+  }
+  set_mode [lindex $modes 0]
 }
 
 # Once the tree is built, every mode times its clocks through it, and

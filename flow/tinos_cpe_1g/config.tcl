@@ -13,6 +13,12 @@ set block_libs {build/cpe_slice_1g/abstract/cpe_slice_%CORNER%.lib}
 # The outline is release 1.1's, 493.344 x 94.5 um.
 set fixed_pool_width 158.976
 
+# TIMING REPAIR
+# The SRAMs' 218 ps clock-to-output takes sign-off's late derate of 1.10;
+# the layout stages time it at 1.38, about 60 ps later, so that repair keeps
+# the specification's 60 ps on the read paths.
+set macro_repair_derate 1.38
+
 # FINISH
 set block_gds {build/cpe_slice_1g/final.gds}
 
