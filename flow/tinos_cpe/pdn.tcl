@@ -21,6 +21,56 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch_m8 -offset [expr {$mesh_pitch_m8 / 2}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch_m9 -offset [expr {$mesh_pitch_m9 / 2}] -extend_to_boundary
+
+# MESH BANDS
+# Pairs of narrow M8 straps, VSS and VDD, spread evenly in the gap between
+# two pairs of the mesh. They shorten the M5 run from a cell row to M8
+# where the pool's own logic is densest, and cross every M9 pin on the
+# way. Over the slices the slice grid's bands take their place.
+if {[info exists mesh_band_count]} {
+  set mesh_gap [expr {$mesh_pitch_m8 - 2 * $mesh_width - $mesh_spacing}]
+  set gap_start [expr {$mesh_pitch_m8 / 2 + 1.5 * $mesh_width + $mesh_spacing}]
+  set band_offsets {}
+  for {set k 1} {$k <= $mesh_band_count} {incr k} {
+    set center [expr {$gap_start + $k * $mesh_gap / ($mesh_band_count + 1)}]
+    set offset [expr {fmod($center - ($band_width + $band_spacing) / 2, $mesh_pitch_m8)}]
+    add_pdn_stripe -grid core -layer M8 -width $band_width -spacing $band_spacing \
+      -pitch $mesh_pitch_m8 -offset $offset
+    lappend band_offsets $offset
+  }
+
+  # The bands stay in the pool. In the test strip and the channels they
+  # moved the M9 straps that join those rows to the mesh, which are supply
+  # pins of the block, so blockages on the band rows there stand while the
+  # grid is built.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set slice_spans {}
+  foreach inst [instances_of cpe_slice] {
+    lappend slice_spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+  set edges [concat [$core xMin] {*}[lsort -integer -index 0 $slice_spans] [$core xMax]]
+  set gaps {}
+  foreach {west east} $edges {
+    lappend gaps [list [expr {$east - $west}] $west $east]
+  }
+  set outside_pool [lrange [lsort -integer -index 0 $gaps] 0 end-1]    ;# the widest gap is the pool
+
+  set m8 [[$block getTech] findLayer M8]
+  set band_height [expr {round((3 * $band_width + $band_spacing) * $dbu)}]
+  set band_blockages {}
+  foreach gap $outside_pool {
+    lassign $gap width west east
+    foreach offset $band_offsets {
+      set bottom [expr {[$core yMin] + round(($offset - $band_width) * $dbu)}]
+      for {set y $bottom} {$y < [$core yMax]} {incr y [expr {round($mesh_pitch_m8 * $dbu)}]} {
+        lappend band_blockages [odb::dbObstruction_create $block $m8 $west $y $east [expr {$y + $band_height}]]
+      }
+    }
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -73,5 +123,11 @@ define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains C
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+if {[info exists band_blockages]} {
+  foreach blockage $band_blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
 
 save_stage 3_pdn

@@ -13,6 +13,13 @@ set block_libs {build/cpe_slice_1g/abstract/cpe_slice_%CORNER%.lib}
 # The outline is release 1.1's, 493.344 x 94.5 um.
 set fixed_pool_width 158.976
 
+# POWER GRID
+# The pool's accounting logic between the ledger columns (excess, floor
+# sums, free queue) drew the top's worst drop at 1 GHz. Two bands of narrow
+# M8 straps between the mesh pairs over the pool bring it well under the
+# top's share of the limit.
+set mesh_band_count 2
+
 # TIMING REPAIR
 # The SRAMs' 218 ps clock-to-output takes sign-off's late derate of 1.10;
 # the layout stages time it at 1.38, about 60 ps later, so that repair keeps
