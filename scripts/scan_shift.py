@@ -261,8 +261,13 @@ def is_scan_flop(master):
     return master.startswith("SDF")
 
 
+# Repair may buffer a long scan link with the kit's clock inverters too.
 def is_repeater(master):
-    return re.match(r"(BUF|HB\d|INV)", master) is not None
+    return re.match(r"(BUF|HB\d|INV|CKINV)", master) is not None
+
+
+def is_inverter(master):
+    return master.startswith(("INV", "CKINV"))
 
 
 class Tracer:
@@ -304,7 +309,7 @@ class Tracer:
             elif is_repeater(master) and pin == "A":
                 output = level.pin_nets.get((name, "Y"))
                 if output is not None:
-                    found += self.sinks(path, output, inverted ^ master.startswith("INV"), seen)
+                    found += self.sinks(path, output, inverted ^ is_inverter(master), seen)
         if module.directions.get(net.split("[")[0]) == "output":
             if path:
                 parent = path[:-1]
