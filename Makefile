@@ -359,12 +359,16 @@ $(foreach level,$(GRADE_LEVELS),$(eval SDC_$(level) := $(call design_field,$(lev
 
 $(ECO_SRC)/rtl/%.sv: $(ECO_SRC)/.done ;
 
+# The grade's top also takes its signal pins from release 1.1's LEF.
 SLICE_ABSTRACT_1G := $(BUILD)/cpe_slice_1g/abstract
-BLOCK_VIEWS_tinos_cpe_1g := $(SLICE_ABSTRACT_1G)/cpe_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_ABSTRACT_1G)/cpe_slice_$(corner).lib)
+RELEASED_TOP_LEF := $(ECO_BUILD)/abstract/tinos_cpe.lef
+BLOCK_VIEWS_tinos_cpe_1g := $(SLICE_ABSTRACT_1G)/cpe_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_ABSTRACT_1G)/cpe_slice_$(corner).lib) \
+	$(RELEASED_TOP_LEF)
 BLOCK_GDS_tinos_cpe_1g := $(BUILD)/cpe_slice_1g/final.gds
 BLOCK_POWER_tinos_cpe_1g := $(BUILD)/cpe_slice_1g/reports/ir.txt
 
-$(BLOCK_VIEWS_tinos_cpe_1g): views-cpe_slice_1g
+$(filter-out $(RELEASED_TOP_LEF),$(BLOCK_VIEWS_tinos_cpe_1g)): views-cpe_slice_1g
+$(RELEASED_TOP_LEF): $(ECO_BUILD)/views_SS.stamp
 $(BLOCK_GDS_tinos_cpe_1g): final-cpe_slice_1g
 $(BLOCK_POWER_tinos_cpe_1g): ir-cpe_slice_1g
 

@@ -150,6 +150,51 @@ proc port_reference_pin {mode args} {
   return $pin
 }
 
+# Signal pins where a released layout has them, read from that layout's
+# abstract LEF, whose coordinates count from the die's origin as the
+# block's do. Every signal port must be found there, and nothing else.
+proc place_pins_from_lef {lef} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $lef]
+  set pin ""
+  set placed 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*PIN (\S+)\s*$} $line -> name]} {
+      set pin $name
+      set use SIGNAL
+      set bpin ""
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[string trim $line] eq "END $pin"} {
+      set pin ""
+    } elseif {[regexp {^\s*USE (\S+) ;} $line -> use]} {
+    } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer_name]} {
+      set layer [$tech findLayer $layer_name]
+    } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $line -> x1 y1 x2 y2] && $use eq "SIGNAL"} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "pin $pin of $lef is not a port of [$block getName]"
+      }
+      if {$bpin eq ""} {
+        set bpin [odb::dbBPin_create $bterm]
+        $bpin setPlacementStatus PLACED
+        incr placed
+      }
+      odb::dbBox_create $bpin $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    }
+  }
+  close $stream
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "port [$bterm getName] has no pin in $lef"
+    }
+  }
+  puts "pins: $placed placed as in $lef"
+}
+
 # The layout tool's own settings for a session come from a hook.
 proc load_netlist {netlist top} {
   read_lefs

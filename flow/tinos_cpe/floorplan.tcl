@@ -122,11 +122,17 @@ tapcell -distance 25 \
 # and BIST pins on the west end.
 set pool_span [format "%.2f-%.2f" $pool_x [expr {$pool_x + $pool_width}]]
 set clock_span [format "%.2f-%.2f" [expr {$center_x - $clock_pin_width / 2}] [expr {$center_x + $clock_pin_width / 2}]]
-set_io_pin_constraint -pin_names [port_names clk] -region top:$clock_span
-set_io_pin_constraint -pin_names [port_names {evt_* rst_n}] -region top:$pool_span
-set_io_pin_constraint -pin_names [port_names desc_*] -region bottom:$pool_span
-set_io_pin_constraint -pin_names [port_names {scan_* bist_* tck tck_rst_n}] -region left:*
-place_pins -hor_layers $west_layer -ver_layers $north_south_layer
+# A speed grade takes the pins of the released layout (fixed_pins_lef), so
+# that the chip can take either grade.
+if {[info exists fixed_pins_lef]} {
+  place_pins_from_lef $fixed_pins_lef
+} else {
+  set_io_pin_constraint -pin_names [port_names clk] -region top:$clock_span
+  set_io_pin_constraint -pin_names [port_names {evt_* rst_n}] -region top:$pool_span
+  set_io_pin_constraint -pin_names [port_names desc_*] -region bottom:$pool_span
+  set_io_pin_constraint -pin_names [port_names {scan_* bist_* tck tck_rst_n}] -region left:*
+  place_pins -hor_layers $west_layer -ver_layers $north_south_layer
+}
 
 # SCAN FLOPS
 set swapped [swap_scan_flops scan_en]

@@ -10,8 +10,9 @@ set block_lefs {build/cpe_slice_1g/abstract/cpe_slice.lef}
 set block_libs {build/cpe_slice_1g/abstract/cpe_slice_%CORNER%.lib}
 
 # FLOORPLAN
-# The outline is release 1.1's, 493.344 x 94.5 um.
+# The outline and the signal pins are release 1.1's, 493.344 x 94.5 um.
 set fixed_pool_width 158.976
+set fixed_pins_lef build/tinos_cpe_eco/abstract/tinos_cpe.lef
 
 # POWER GRID
 # The pool's accounting logic between the ledger columns (excess, floor
