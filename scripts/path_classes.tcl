@@ -40,6 +40,8 @@ if {[info exists ::env(FLAT)]} {
   }
   set ::env(CORNER) SS
   source flow/lib/setup.tcl
+  # The classes are judged with sign-off's derates, not the layout's.
+  unset -nocomplain ::macro_repair_derate
   set stage $::env(STAGE)
   if {![file readable $build_dir/$stage.odb]} {
     cannot_run "cannot read $build_dir/$stage.odb"
