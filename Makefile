@@ -6,7 +6,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
 
 STAGE_TARGETS := synth floorplan pdn global scan place clock route final views ir handoff
-.PHONY: all grade grade-bench grade-bench-pins handoff-1g checks-1g eco eco-sources eco-bench eco-bench-pins bench-pins handoff-eco checks-eco eco-hold ci ci-flow ci-flow-1g ci-signoff ci-signoff-1g ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-floorplan bench bench-fourstate xcheck prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
+.PHONY: all grade grade-bench grade-bench-pins handoff-1g checks-1g eco eco-sources eco-bench eco-bench-pins bench-pins handoff-eco checks-eco eco-hold ci ci-flow ci-flow-1g ci-signoff ci-signoff-1g ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-floorplan check-floorplan-1g bench bench-fourstate xcheck prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
 	$(foreach level,$(LEVELS),$(foreach target,$(STAGE_TARGETS),$(target)-$(level)))
 .DELETE_ON_ERROR:
 
@@ -467,8 +467,7 @@ checks-1g: $(BUILD)/cpe_slice_1g/views.stamp $(BUILD)/tinos_cpe_1g/views.stamp $
 	XCHECK_DESIGN=$(ECO_DIR)/tinos_cpe_1g.json $(MAKE) --no-print-directory xcheck || status=1; \
 	LEVEL=tinos_cpe_1g SLICE_DEF=$(BUILD)/cpe_slice_1g/5_scan.def PLACED_DEF=$(BUILD)/tinos_cpe_1g/5_scan.def \
 	  $(call layout,scripts/check_floorplan.tcl) || status=1; \
-	LEVEL=cpe_slice_1g PLACED_DEF=$(BUILD)/cpe_slice_1g/5_scan.def FLOORPLAN_DEF=$(BUILD)/cpe_slice_1g/2_floorplan.def \
-	  $(call layout,scripts/check_floorplan.tcl) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-1g || status=1; \
 	tclsh scripts/ir_budget.tcl $(BUILD)/cpe_slice_1g/reports/ir.txt $(BUILD)/tinos_cpe_1g/reports/ir.txt || status=1; \
 	$(MAKE) --no-print-directory $(RELEASE_1_2)/bist_map.tsv $(RELEASE_1_2)/slice_placements.tsv || status=1; \
 	exit $$status
@@ -526,12 +525,18 @@ ci-signoff:
 	$(MAKE) -j4 ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-signoff-1g
 
 # The placed and stitched slice of each grade against the floorplan and
-# scan targets.
+# scan targets. The grade's check reads the built slice as it stands, or
+# another floorplan DEF for its bad input (GRADE_FLOORPLAN_DEF).
+GRADE_FLOORPLAN_DEF ?= $(BUILD)/cpe_slice_1g/2_floorplan.def
+
+check-floorplan-1g:
+	LEVEL=cpe_slice_1g PLACED_DEF=$(BUILD)/cpe_slice_1g/5_scan.def FLOORPLAN_DEF=$(GRADE_FLOORPLAN_DEF) \
+	  $(call layout,scripts/check_floorplan.tcl)
+
 ci-floorplan: $(BUILD)/cpe_slice/5_scan.stamp $(BUILD)/cpe_slice_1g/5_scan.stamp
 	LEVEL=cpe_slice PLACED_DEF=$(BUILD)/cpe_slice/5_scan.def FLOORPLAN_DEF=$(BUILD)/cpe_slice/2_floorplan.def \
 	  $(call layout,scripts/check_floorplan.tcl)
-	LEVEL=cpe_slice_1g PLACED_DEF=$(BUILD)/cpe_slice_1g/5_scan.def FLOORPLAN_DEF=$(BUILD)/cpe_slice_1g/2_floorplan.def \
-	  $(call layout,scripts/check_floorplan.tcl)
+	$(MAKE) --no-print-directory check-floorplan-1g
 
 # FUNCTIONAL CHECKS
 # The bench's runs are the +test= words of the top level's design description.
