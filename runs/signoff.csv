@@ -18,6 +18,25 @@ cpe_slice,setup_slack_ns,0.146972
 cpe_slice,synth_cells,12541
 cpe_slice,timed_endpoints,25911
 cpe_slice,wire_length_um,108484
+cpe_slice_1g,bench_bist_cycles,2630
+cpe_slice_1g,bench_cycles,57497
+cpe_slice_1g,bench_events_per_cycle,4
+cpe_slice_1g,bench_grant_latency_cycles,6
+cpe_slice_1g,bench_pool_allocs_per_cycle,1
+cpe_slice_1g,bench_pool_frees_per_cycle,1
+cpe_slice_1g,bench_slice_events_per_cycle,1
+cpe_slice_1g,cell_area_um2,2526.06
+cpe_slice_1g,core_area_um2,6426.16
+cpe_slice_1g,die_area_um2,6778.65
+cpe_slice_1g,excepted_endpoints,0
+cpe_slice_1g,exceptions,3
+cpe_slice_1g,hold_slack_ns,0.005979
+cpe_slice_1g,period_ns,1
+cpe_slice_1g,power_mw,30.1628
+cpe_slice_1g,setup_slack_ns,0.09556
+cpe_slice_1g,synth_cells,12712
+cpe_slice_1g,timed_endpoints,25923
+cpe_slice_1g,wire_length_um,110995
 tinos_cpe,bench_bist_cycles,2628
 tinos_cpe,bench_cycles,54201
 tinos_cpe,bench_events_per_cycle,4
@@ -38,6 +57,26 @@ tinos_cpe,setup_slack_ns,0.130357
 tinos_cpe,synth_cells,41608
 tinos_cpe,timed_endpoints,87389
 tinos_cpe,wire_length_um,621958
+tinos_cpe_1g,bench_bist_cycles,2630
+tinos_cpe_1g,bench_cycles,57497
+tinos_cpe_1g,bench_events_per_cycle,4
+tinos_cpe_1g,bench_grant_latency_cycles,6
+tinos_cpe_1g,bench_pool_allocs_per_cycle,1
+tinos_cpe_1g,bench_pool_frees_per_cycle,1
+tinos_cpe_1g,bench_slice_events_per_cycle,1
+tinos_cpe_1g,cell_area_um2,9141.19
+tinos_cpe_1g,core_area_um2,37126.7
+tinos_cpe_1g,die_area_um2,46621
+tinos_cpe_1g,excepted_endpoints,108
+tinos_cpe_1g,exceptions,9
+tinos_cpe_1g,hold_slack_ns,0.005178
+tinos_cpe_1g,max_delays_ns,1
+tinos_cpe_1g,period_ns,1
+tinos_cpe_1g,power_mw,188.824
+tinos_cpe_1g,setup_slack_ns,0.069798
+tinos_cpe_1g,synth_cells,42164
+tinos_cpe_1g,timed_endpoints,87539
+tinos_cpe_1g,wire_length_um,628848
 tinos_cpe_eco,bench_bist_cycles,2628
 tinos_cpe_eco,bench_cycles,57473
 tinos_cpe_eco,bench_events_per_cycle,4
