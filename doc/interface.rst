@@ -24,7 +24,8 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 850 MHz (1.176 ns)
+     - core clock, 850 MHz (1.176 ns), or 1 GHz (1.000 ns) in the 1 GHz
+       grade of release 1.2
    * - ``rst_n``
      - in
      - 1

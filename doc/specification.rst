@@ -7,7 +7,8 @@ each collective operation through its step schedule, reserves the staging
 buffers that a step needs from a shared pool, and sends send and receive
 descriptors to the DMA block. We build it in ASAP7 at 850 MHz (1.176 ns) as
 four hardened progress slices around a top level that holds the pool, the two
-streams and test control.
+streams and test control. A second speed grade of the same design closes at
+1 GHz (section The 1 GHz grade).
 
 The ports, formats, register map and the behaviour seen at the ports are
 defined in the interface note (Tinos-CPE interface). Where this document and
@@ -1305,6 +1306,145 @@ signed off stay as they are, and the slices are not touched.
   pins, pin order, outline, placement, the clock tree apart from the new flops,
   and the grid's layers M8, V8 and M9. Its own goals are at most 300 cells
   added and no start cell moved.
+
+The 1 GHz grade
+---------------
+
+Release 1.2 is a second product of the same design: release 1.1's function,
+``PEAK_SHARED`` included, closed at a core clock of 1,000 ps in ``func`` and
+``mbist`` at SS, 0.63 V, 100 C with 5% OCV, hold also at FF, with the same
+35 ps setup and 8 ps hold uncertainty. Scan shift stays at 100 MHz and
+``tck`` at 50 MHz. The outline, the pins and their order are release 1.1's,
+so the chip takes either grade without a change to its floorplan. Every
+other target under Budgets stands.
+
+Sources
+~~~~~~~
+
+The grade is built from the same copy of the sources as release 1.1: make
+applies the patches of ``eco/`` to a copy under ``build/eco/src``, and both
+levels of the grade are synthesized from it. We chose the copy over writing
+the change into ``rtl/`` because ``rtl/`` must keep building release 1.0 byte
+for byte, and because one copy of release 1.1's RTL cannot drift between the
+ECO and the grade. The grade needed no RTL change of its own. Unlike release
+1.1 it is a full build from synthesis, with its own clock trees, repair and
+routing at both levels.
+
+Module, instance, clock, mode and port names are those of release 1.1. The
+grade's levels have their own names for the flow and for sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - settings
+     - constraints
+     - sign-off configuration
+   * - ``cpe_slice_1g``
+     - ``cpe_slice``
+     - ``flow/cpe_slice_1g``
+     - ``constraints/cpe_slice_1g.*.sdc``
+     - ``cpe_slice_1g``
+   * - ``tinos_cpe_1g``
+     - ``tinos_cpe``
+     - ``flow/tinos_cpe_1g``
+     - ``constraints/tinos_cpe_1g.*.sdc``
+     - ``tinos_cpe_1g``
+
+A grade's settings and constraints take the 850 MHz files and change only
+what differs: the period, the fixed outline, the macro power, the top's scan
+port share, its grid and its repair derate.
+
+Budgets at 1,000 ps
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - budget
+   * - core clock, ``func`` and ``mbist``
+     - 1,000 ps
+   * - event inputs, descriptor outputs
+     - 470 ps input delay, 530 ps output delay (the neighbours' own), so
+       the block keeps 530 ps in and 470 ps out, each less 35 ps
+   * - slice ports
+     - 300 ps on the slice side, 700 ps on the top side (30% and 70%)
+   * - the block's scan ports in ``func`` and ``mbist``
+     - 300 ps outside the block each way (30%, see below)
+   * - resets, and paths between ``clk`` and ``tck``
+     - bounded to one ``clk`` cycle, 1,000 ps
+   * - SRAM power for the IR analysis
+     - 3.6 mW a ``cpe_rf_128x64``, 4.8 mW a ``cpe_ram_256x64`` (3 and
+       4 mW scaled with the clock and rounded up)
+
+.. list-table:: Macro output paths at 1,000 ps
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - ps
+   * - period
+     - 1,000
+   * - setup uncertainty
+     - 35
+   * - macro clock-to-output, derated
+     - 240
+   * - required slack on a macro path
+     - 60
+   * - left for logic, flop setup and OCV
+     - 665
+
+Repair aims at zero slack, so the layout stages of the grade's top time the
+SRAMs with a late derate of 1.38 in place of 1.10, about 60 ps more on the
+218 ps clock-to-output, and the ledger reads of the pool decision are
+repaired to the 60 ps margin. Sign-off and the project's checks use 1.10.
+
+At 850 MHz the block's scan ports keep 40% of the cycle outside the block in
+``func`` and ``mbist``. The head of the ``tck`` chain needs about 50 ps of
+hold delay at its ``scan_in`` in shift, where its flops take ``clk`` through
+the ``tck`` clock mux, later than the other registers. In ``func`` the same
+wire is a path from ``clk`` to ``tck``, bounded to one cycle and counted from
+the port. At 1,000 ps a 40% share leaves no room for both, so the grade keeps
+30% (300 ps). The scan ports carry no data outside shift.
+
+Slice area
+~~~~~~~~~~
+
+The 54% starting utilization set the outline at RTL freeze and is not
+applied again. The grade's slice keeps the outline (73.008 x 88.020 um core)
+and starts at 54.5% (2,239.3 um2 of cells, scan flops counted at their own
+area, and 1,264.0 um2 of macros). Trial placements and global routes of the
+same netlist on narrowed cores (run record R30, section Slice area) routed
+without overflow up to 61.4% and overflowed at 61.8%, so a slice of the
+grade may start at 61% at most. That leaves 416.7 um2 for any slice change,
+and a 128-bit register stage of scan flops takes 46.7 um2 of it. The
+floorplan check of the grade's slice judges its starting utilization against
+the 61%.
+
+Drop-in
+~~~~~~~
+
+The outline (493.344 x 94.5 um for the block, 75.168 x 90.18 um for the
+slice) is bounded from both sides by the grade's locked limits. The top's
+sign-off configuration has a frozen table against release 1.1's final layout
+that keeps its ports, pins, pin order and outline. The supply pins (the M9
+straps) are release 1.1's too.
+
+Power and IR
+~~~~~~~~~~~~
+
+The IR shares are unchanged: 1.5% of each rail in each level and 3% a rail
+in all. Dynamic power rises with the clock, and the drop of release 1.0's top
+(1.32% on ``VDD`` by the project's analysis) would pass 1.5% at 1 GHz. The
+drop peaked in the pool's accounting logic between the two ledger columns,
+not over the free-list macros. The grade's top therefore has two bands of
+narrow M8 straps, ``VDD`` and ``VSS``, in each gap of the M8 mesh over the
+pool, under the unchanged M9 mesh. They shorten each cell row's run on M5 to
+M8. Blockages keep the bands out of the test strip and the channels, so
+that the M9 straps there stay as released.
 
 Bench figures
 -------------
