@@ -6,7 +6,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
 
 STAGE_TARGETS := synth floorplan pdn global scan place clock route final views ir handoff
-.PHONY: all grade grade-bench grade-bench-pins handoff-1g checks-1g eco eco-sources eco-bench eco-bench-pins bench-pins handoff-eco checks-eco eco-hold ci ci-flow ci-flow-1g ci-signoff ci-signoff-1g ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-floorplan check-floorplan-1g bench bench-fourstate xcheck prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
+.PHONY: all grade grade-bench grade-bench-pins handoff-1g checks-1g eco eco-sources eco-bench eco-bench-pins bench-pins handoff-eco checks-eco eco-hold ci ci-flow ci-flow-1g ci-signoff ci-signoff-1g ci-signoff-cpe_slice ci-signoff-tinos_cpe ci-signoff-eco ci-floorplan check-floorplan-1g bench bench-fourstate xcheck unit-held prove prove-mutants signoff checks handoff ir scan-map abstract-cpe_slice images FORCE \
 	$(foreach level,$(LEVELS),$(foreach target,$(STAGE_TARGETS),$(target)-$(level)))
 .DELETE_ON_ERROR:
 
@@ -556,6 +556,12 @@ bench-pins:
 xcheck:
 	scripts/xcheck.sh $(XCHECK_PATCH)
 
+# The held counts of the pool against the reference model of their own
+# testbench. UNIT_PATCH may name a patch from tests/cases/unit_held, on
+# which the target fails.
+unit-held:
+	scripts/unit_test.sh cpe_pool_held $(UNIT_PATCH)
+
 # FORMAL PROOF
 # The send bound of the ingress lanes and the range of the event queue
 # pointers, proved from reset. PROVE_PATCH may name a patch from
@@ -570,7 +576,7 @@ prove:
 prove-mutants:
 	scripts/prove_mutants.sh $(MUTANT_PATCH)
 
-ci: ci-flow ci-flow-1g ci-floorplan bench-fourstate bench-pins eco-bench-pins grade-bench-pins xcheck prove prove-mutants ci-signoff
+ci: ci-flow ci-flow-1g ci-floorplan bench-fourstate bench-pins eco-bench-pins grade-bench-pins xcheck unit-held prove prove-mutants ci-signoff
 
 # PROJECT CHECKS
 # The targets that sign-off does not measure, each judged by its own
