@@ -9,8 +9,11 @@ checked against the plan and the plan was changed, with no target eased.
 Items 11 to 16 were found later by reading the plan and were handled the same
 way. Item 17 was found by the deferral run of the testbench on an earlier
 version of the RTL. Items 18 to 20 were found in the work on release 1.1,
-by the bench, by reading its limits and by the ECO's hold comparison. Later work that changes the architecture is reviewed in
-the same way and added to this table.
+by the bench, by reading its limits and by the ECO's hold comparison. Items
+21 to 25 are the findings of the review of the 1 GHz grade's plan, and items
+26 to 29 were found by the grade's builds and checks (run record R30). Later
+work that changes the architecture is reviewed in the same way and added to
+this table.
 
 The names are those of the specification (Tinos-CPE specification). Each run
 is a run of the self-checking top-level testbench. The results are those of
@@ -242,6 +245,102 @@ Verilator and in the four-state simulator.
        that loses slack.
      - ``make eco-hold`` on release 1.1's top
      - pass, up to 0.69 ps at neighbours, none elsewhere
+   * - 21
+     - The project's IR budget read the top at 1.320% on ``VDD`` in release
+       1.0. Scaled to 1 GHz it reaches about 1.55 to 1.6%, over the top's
+       1.5% share, although sign-off's own figure stays inside it.
+     - major
+     - Two bands of narrow M8 straps in each gap of the M8 mesh over the
+       pool, under the unchanged M9 straps. The drop peaks in the pool's
+       accounting logic between the ledger columns, not over the free-list
+       macros, whose own straps reach no M9 pin. The shares stay as they
+       are.
+     - IR budget of the grade (``make checks-1g``)
+     - pass, top 1.082% and 0.935% (``VDD``, ``VSS``), 1.474% and 1.396%
+       with the slice
+   * - 22
+     - The 54% starting utilization set the outline at RTL freeze. Applied
+       to the grade's slice, which keeps that outline and starts at 54.5%,
+       it would refuse any change, and without it nothing bounds a slice
+       change.
+     - minor
+     - A ceiling of 61% from trial placements and global routes of the
+       fixed outline (overflow at 61.8%), judged by the floorplan check of
+       the grade's slice; slice changes are budgeted in um2 against it
+       (416.7 um2 free, 46.7 um2 a 128-bit register stage).
+     - floorplan check of the grade's slice, and its bad input of ten
+       register stages (0.618, exit 1)
+     - pass, 54.5% against 61%
+   * - 23
+     - ``u_slice2``'s ``scan_out`` used 775.5 of the 823 ps top side in
+       release 1.0. At 1,000 ps the top side has 700 ps, which it misses by
+       about 75 ps.
+     - major
+     - The top's repair buffers the scan links as it does the data links
+       (at placement, before repair, the worst one missed by 70.4 ps); the
+       slice placement check covers all four placements at 1,000 ps.
+     - slice placements of release 1.2, flat timing
+     - pass, worst 625.2 of 700 ps
+   * - 24
+     - The grade's limits bound both die areas from both sides, but nothing
+       held the top's pins. The first build of the grade placed 320 of the
+       361 signal pins elsewhere, since the pin placer follows the netlist.
+     - major
+     - A frozen table against release 1.1's final layout keeps ports, pins,
+       pin order and outline, and the grade's floorplan places every signal
+       pin from release 1.1's LEF.
+     - sign-off of ``tinos_cpe_1g`` (frozen)
+     - pass
+   * - 25
+     - The grade's top ceiling is twice the top's corrected size, so cells
+       could grow with no bound that a check would show.
+     - minor
+     - The run record gives the grade's cells against release 1.1's, with
+       the cause of the growth, as area and power spent.
+     - run record R30
+     - 59,018 placed cells against 56,544 (4.4%), area 2.6% more, from
+       setup repair at 1,000 ps
+   * - 26
+     - At 1,000 ps the head of the ``tck`` chain needs about 50 ps of hold
+       delay at ``scan_in`` in shift, where its flops take ``clk`` through
+       the ``tck`` clock mux, while in ``func`` the same wire is bounded
+       from ``clk`` to ``tck`` with the port's 40% counted in. One build
+       stopped at global route with shift hold at -21.9 ps there.
+     - major
+     - The grade keeps 30% of the cycle on the block's scan ports in
+       ``func`` and ``mbist`` (specification, section The 1 GHz grade). The
+       scan ports carry no data outside shift.
+     - flat timing of the grade, shift hold and ``func`` setup
+     - pass
+   * - 27
+     - Repair aims at zero slack, and the first build left the ledger reads
+       at 61.4 ps against the 60 ps that every macro path keeps.
+     - minor
+     - The layout stages of the grade's top time the SRAMs at a late derate
+       of 1.38 (about 60 ps more), so that repair aims at the margin.
+     - macro slack of the grade
+     - pass, 134.5 ps
+   * - 28
+     - Repair buffered long scan links of the grade's top with the kit's
+       clock inverters, which the chain tracers of the scan shift and
+       floorplan checks did not follow, so a chain read as broken.
+     - minor
+     - Both tracers follow clock inverters and count them as inverting;
+       their bad inputs still fail.
+     - scan shift and floorplan checks of the grade
+     - pass
+   * - 29
+     - At 1,000 ps the bench lets mutant 100 survive (the free comparison of
+       the floor-held array inverted for communicator 157), which it caught
+       at 1,176 ps only by chance: reset is released on ``tck``, so the
+       random draws before the run move with the period, and one
+       coincidence of frees shows the fault.
+     - minor
+     - The bench is locked for the grade and stays as it is. A unit
+       testbench of the floor-held array drives one communicator a group
+       and row at a time, with no random part, and checks every count.
+     - ``make unit-held`` and its two bad inputs
+     - pass; the bad inputs fail
 
 The review also recomputed these budgets and found them to hold: slice area
 at 54%, the 5:1 outline, the slice pins on one 88 um edge of M4, the M6 tracks

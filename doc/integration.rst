@@ -171,6 +171,76 @@ is release 1.0's, and ``slice_placements.tsv``, ``bist_map.tsv`` and
 ``build/checks_eco`` and the patched copy's bench run ``bist``. All three
 checks pass on release 1.1.
 
+Release 1.2, the 1 GHz grade
+----------------------------
+
+Release 1.2 is release 1.1's function closed at a core clock of 1,000 ps
+(specification, section The 1 GHz grade). It is a full build of both levels
+from release 1.1's sources, not an ECO, so every layout file is new, while
+the outline and the pins are release 1.1's and the chip can take either
+grade without a change to its floorplan. ``make handoff`` writes it under
+``build/handoff/release_1_2``: ``tinos_cpe/`` and ``cpe_slice/`` with the
+same files as release 1.1's folders, and the chain map, flop list and
+hand-off tables beside them. What differs from release 1.1, on the layouts
+of run R30:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - change from release 1.1
+   * - ``tinos_cpe.lef``
+     - none: byte for byte the same file, so the outline, the 361 signal
+       pins in their order and the 26 M9 straps of each supply stand as
+       they were
+   * - ``tinos_cpe.gds``
+     - a new layout inside the same outline: new placement, clock tree,
+       repair and routing, and two more narrow M8 bands of ``VDD`` and
+       ``VSS`` in each gap of the M8 mesh over the pool, under the same M9
+       straps; the four slices are the grade's own
+   * - ``tinos_cpe.v``, ``cpe_slice.v``
+     - new netlists of the same modules and ports; the top holds 59,018
+       cells against 56,544 (more repair buffers, 14.8% of them SLVT
+       against 1.2%), the slice 16,198 against 16,166
+   * - ``*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``, ``*.spef``
+     - written from the grade's layouts, with the same pins and arcs and
+       the delays of the new layouts
+   * - ``constraints/``
+     - the mode files are the grade's (``tinos_cpe_1g.*.sdc``,
+       ``cpe_slice_1g.*.sdc``), which set the period to 1,000 ps and source
+       the same constraint files as release 1.1; the block's scan ports
+       keep 300 ps (30%) outside the block in ``func`` and ``mbist`` in
+       place of 470 ps; reset and ``clk``-to-``tck`` bounds are 1,000 ps;
+       ``mean_arrival.tcl`` names the grade's own reference registers
+   * - ``scan_chains.tsv``, ``scan_flops.tsv``
+     - the same 37 chains on the same pins, 710 to 722 flops each, stitched
+       anew by place, so the flops of each top chain, its length and
+       whether it inverts differ
+   * - ``cpe_slice/``
+     - a new slice layout of the same outline, whose pins the pin placer
+       set again along the same east edge in the same groups; the chip
+       sees none of it
+
+The hand-off tables come from the grade's levels by the same scripts, and
+the three checks among them pass on release 1.2: ``slice_placements.tsv``
+holds every slice port within its 700 ps top side in ``func`` and ``mbist``
+(worst 625.2 ps, ``u_slice3``'s ``scan_out[0]``), and ``bist_map.tsv``
+takes the patched copy's bench run ``bist`` at 1,000 ps.
+
+For the chip, release 1.2 differs from release 1.1 in these needs alone:
+
+- ``clk`` has a period of 1,000 ps in ``func`` and ``mbist``; ``shift``
+  stays at 10 ns and ``tck`` at 20 ns.
+- The stream budgets are the neighbours' own, 470 ps in and 530 ps out,
+  so the block's side shrinks to 530 ps for inputs and 470 ps for outputs.
+- The block's scan ports keep 300 ps outside the block in ``func`` and
+  ``mbist``, where they carry no data.
+- The block takes up to 1.474% of ``VDD`` and 1.396% of ``VSS`` of the 3%
+  a rail by the IR budget (slice and top added), which leaves the chip's
+  grid and bumps 1.526% and 1.604%. Its power at TT with the workload's
+  activity is 188.8 mW (sign-off, R30).
+
 What the chip must give the block
 ---------------------------------
 

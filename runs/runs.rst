@@ -598,3 +598,46 @@ area for a synthesis run.
      - 0
      - 8,907.7
      - ``r29_release_1_1_eco.rst``
+   * - R30
+     - ``tinos_cpe_1g``
+     - first build of the 1 GHz grade, routed; every project check but the
+       top's floorplan check passed
+     - 8.4
+     - 0
+     - 12.4
+     -
+     - 0
+     - 9,369.6
+     - ``r30_release_1_2_grade_1g.rst``
+   * - R30
+     - ``tinos_cpe_1g``
+     - second build, SRAM repair derate and one M8 band: stopped at global
+       route on hold in shift
+     - 11.2 (global route)
+     - 0
+     - -21.9 (global route)
+     -
+     -
+     -
+     - ``r30_release_1_2_grade_1g.rst``
+   * - R30
+     - ``cpe_slice_1g``
+     - release 1.2's slice, sign-off with the release bars, PASS
+     - 95.6
+     - 0
+     - 6.0
+     - 0 (1)
+     - 0
+     - 2,526.1
+     - ``r30_release_1_2_grade_1g.rst``
+   * - R30
+     - ``tinos_cpe_1g``
+     - release 1.2's top, release 1.1's pins, sign-off with the release
+       bars, PASS
+     - 69.8
+     - 0
+     - 5.2
+     - 0 (4)
+     - 0
+     - 9,141.2
+     - ``r30_release_1_2_grade_1g.rst``
