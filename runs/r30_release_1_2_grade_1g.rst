@@ -393,8 +393,8 @@ strip and the channels stand while the grid is built and go after, so that
 the M9 straps and the supply pins are release 1.1's. The trial builds show
 that the drop of the same grid moves by up to a quarter point between
 placements, which the bands keep well under the 1.5% share. The slice read
-0.392% and 0.461%, so both levels added 1.474% on ``VDD`` and 1.396% on ``VSS`` against 3%, and the
-shares need no new split.
+0.392% and 0.461%, so both levels added 1.474% on ``VDD`` and 1.396% on
+``VSS`` against 3%, and the shares need no new split.
 
 Scan links
 ----------
@@ -404,8 +404,8 @@ The plan found ``u_slice2``'s ``scan_out`` at 775.5 of 823 ps in release
 slice links were of that kind (``u_slice3``'s scan outputs to the block's
 pins, -70.4 ps in build 1), and repair buffered them as it does data links.
 The slice placement check of the grade covers all four placements at
-1,000 ps: the largest delay outside a port in ``func`` is 625.2 of 700 ps (``u_slice3``'s ``scan_out[0]``), and
-4,523.8 of 7,000 ps in ``shift``.
+1,000 ps: the largest delay outside a port in ``func`` is 625.2 of 700 ps
+(``u_slice3``'s ``scan_out[0]``), and 4,523.8 of 7,000 ps in ``shift``.
 
 Results against release 1.1
 ---------------------------
