@@ -25,26 +25,12 @@ mkdir -p "$out"
 # FILES
 # The design's files and the cell models, then the unit's testbench, whose
 # top module is tb. Only what tb instantiates is elaborated.
-python3 - "$out/files.f" "$bench" <<'EOF'
-import json, sys
-design = json.load(open("designs/tinos_cpe.json"))
-models = ["sim/fakeregfile_128x64.v", "sim/fakeram_256x64.v", "sim/kit_cells.v"]
-open(sys.argv[1], "w").write("\n".join(design["files"] + models + [sys.argv[2]]) + "\n")
-EOF
+source scripts/sim_sources.sh
+write_file_list designs/tinos_cpe.json "$out/files.f" "$bench"
 
 # A case from tests/cases replaces the unit's RTL file by its patched copy.
-# A patch of any other file is refused, since the unit might not read it
-# and would then pass.
 if [ -n "$case_patch" ]; then
-  target=$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$case_patch" | sort -u)
-  if [ "$target" != "rtl/$unit.sv" ] || ! grep -qx "$target" "$out/files.f"; then
-    echo "unit_test: $case_patch does not patch rtl/$unit.sv alone" >&2
-    exit 1
-  fi
-  patched=$out/$(basename "$target")
-  patch -s -p1 -o - "$target" < "$case_patch" > "$patched"
-  sed -i "s|^$target\$|$patched|" "$out/files.f"
-  echo "unit_test: $target replaced by $patched"
+  apply_case_patch unit_test "$case_patch" "$out/files.f" "$out" "rtl/$unit.sv"
 fi
 
 # BUILD

@@ -26,24 +26,12 @@ if [ -z "$simulator" ]; then
 fi
 
 # FILES
-python3 - "$out/files.f" "$design" <<'EOF'
-import json, sys
-design = json.load(open(sys.argv[2]))
-models = ["sim/fakeregfile_128x64.v", "sim/fakeram_256x64.v", "sim/kit_cells.v"]
-open(sys.argv[1], "w").write("\n".join(design["files"] + models + ["tb/xcheck_tb.sv"]) + "\n")
-EOF
+source scripts/sim_sources.sh
+write_file_list "$design" "$out/files.f" tb/xcheck_tb.sv
 
 # A case from tests/cases/xcheck replaces one RTL file by its patched copy.
 if [ -n "$case_patch" ]; then
-  target=$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' "$case_patch" | head -1)
-  if [ -z "$target" ] || ! grep -qx "$target" "$out/files.f"; then
-    echo "xcheck: $case_patch does not patch a file of the design" >&2
-    exit 1
-  fi
-  patched=$out/$(basename "$target")
-  patch -s -p1 -o - "$target" < "$case_patch" > "$patched"
-  sed -i "s|^$target\$|$patched|" "$out/files.f"
-  echo "xcheck: $target replaced by $patched"
+  apply_case_patch xcheck "$case_patch" "$out/files.f" "$out"
 fi
 
 # SIMULATION
