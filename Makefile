@@ -251,10 +251,10 @@ $(ECO_SRC)/.done: FORCE
 eco-sources: $(ECO_SRC)/.done
 
 eco-bench: $(ECO_SRC)/.done
-	@status=0; for run in $(BENCH_RUNS); do $(ECO_SRC)/tb/run.sh $$run verilator || status=1; done; exit $$status
+	@$(call bench_runs,$(ECO_SRC)/tb/run.sh,verilator)
 
 eco-bench-pins: $(ECO_SRC)/.done
-	@status=0; for run in $(BENCH_RUNS); do BENCH_PINS=1 $(ECO_SRC)/tb/run.sh $$run verilator || status=1; done; exit $$status
+	@$(call bench_runs,$(ECO_SRC)/tb/run.sh,verilator,BENCH_PINS=1)
 
 # RELEASE 1.1 BY ECO
 # Release 1.1's top is release 1.0's routed top with the change of eco/
@@ -382,10 +382,10 @@ grade: final-tinos_cpe_1g
 GRADE_BENCH_DESIGN := designs/tinos_cpe_1g.json
 
 grade-bench: $(ECO_SRC)/.done
-	@status=0; for run in $(BENCH_RUNS); do BENCH_DESIGN=$(GRADE_BENCH_DESIGN) $(ECO_SRC)/tb/run.sh $$run verilator || status=1; done; exit $$status
+	@$(call bench_runs,$(ECO_SRC)/tb/run.sh,verilator,BENCH_DESIGN=$(GRADE_BENCH_DESIGN))
 
 grade-bench-pins: $(ECO_SRC)/.done
-	@status=0; for run in $(BENCH_RUNS); do BENCH_PINS=1 BENCH_DESIGN=$(GRADE_BENCH_DESIGN) $(ECO_SRC)/tb/run.sh $$run verilator || status=1; done; exit $$status
+	@$(call bench_runs,$(ECO_SRC)/tb/run.sh,verilator,BENCH_PINS=1 BENCH_DESIGN=$(GRADE_BENCH_DESIGN))
 
 # Release 1.2's hand-off: the grade's views of both levels, its chain map
 # and its tables, in build/handoff/release_1_2.
@@ -542,16 +542,21 @@ ci-floorplan: $(BUILD)/cpe_slice/5_scan.stamp $(BUILD)/cpe_slice_1g/5_scan.stamp
 # The bench's runs are the +test= words of the top level's design description.
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.split()[0].split("=", 1)[1] for p in json.load(open("designs/tinos_cpe.json"))["bench"]["plusargs"]))')
 
+#   $(call bench_runs,RUNNER,SIMULATOR[,ENVIRONMENT])
+# Every run of the bench by one runner, each run whether or not another
+# failed.
+bench_runs = status=0; for run in $(BENCH_RUNS); do $(3) $(1) $$run $(2) || status=1; done; exit $$status
+
 bench:
-	@status=0; for run in $(BENCH_RUNS); do tb/run.sh $$run verilator || status=1; done; exit $$status
+	@$(call bench_runs,tb/run.sh,verilator)
 
 bench-fourstate:
-	@status=0; for run in $(BENCH_RUNS); do tb/run.sh $$run fourstate || status=1; done; exit $$status
+	@$(call bench_runs,tb/run.sh,fourstate)
 
 # The same runs with the watch of the slices' pins bound into the bench,
 # which sign-off's bench may not hold, since it sees only the block's ports.
 bench-pins:
-	@status=0; for run in $(BENCH_RUNS); do BENCH_PINS=1 tb/run.sh $$run verilator || status=1; done; exit $$status
+	@$(call bench_runs,tb/run.sh,verilator,BENCH_PINS=1)
 
 xcheck:
 	scripts/xcheck.sh $(XCHECK_PATCH)
