@@ -220,6 +220,57 @@ $(FLAT_TIMING): $(FLAT_REPORTS) scripts/flat_timing_report.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/flat_timing_report.tcl $@ $(FLAT_REPORTS)
 
+# LATER RELEASES
+# A later release's flat run, tables and checks come from its own levels,
+# which the scripts are given explicitly: SLICE and TOP are the levels'
+# build folders, LEVEL the top's level (its constraints), CHECKS the folder
+# of the checks and the flat run, OUT the hand-off folder, PINS the slice
+# pin table, BIST_LOG the log of the bench run bist, and TAG names the logs.
+#   $(call release_levels,SLICE,TOP,LEVEL,CORNER)
+release_levels = SLICE_NETLIST=$(1)/final.v TOP_NETLIST=$(2)/final.v \
+	SLICE_SPEF=$(1)/abstract/cpe_slice_$(4).spef TOP_SPEF=$(2)/abstract/tinos_cpe_$(4).spef \
+	$(foreach mode,func shift mbist,MODE_SDC_$(mode)=constraints/$(3).$(mode).sdc)
+release_flat = $(foreach corner,$(FLAT_CORNERS),$(1)/flat_timing_tinos_cpe_$(corner)$(2))
+
+#   $(call release_tables,OUT,CHECKS,SLICE,TOP,LEVEL,PINS,BIST_LOG,TAG)
+define release_tables
+$(2)/flat_timing_tinos_cpe_%.txt $(2)/flat_timing_tinos_cpe_%_ports.tsv: $(3)/views.stamp $(4)/views.stamp \
+		$(call MODE_SDCS,$(5)) $(CONSTRAINT_FILES) scripts/flat_timing.tcl scripts/flat_design.tcl
+	@mkdir -p $(2)
+	CORNER=$$* CHECK_DIR=$(2) $$(call release_levels,$(3),$(4),$(5),$$*) $(call layout,scripts/flat_timing.tcl) \
+	  > $(2)/flat_timing_tinos_cpe_$$*.log 2>&1 || { tail -20 $(2)/flat_timing_tinos_cpe_$$*.log; exit 1; }
+	@tail -1 $(2)/flat_timing_tinos_cpe_$$*.log
+
+$(1)/slice_placements.tsv: $(6) $(call release_flat,$(2),_ports.tsv) $(4)/12_finish.stamp scripts/slice_placements.tcl scripts/tsv.tcl
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	TOP_DB=$(4)/final.odb SLICE_PINS=$(6) FLAT_PORTS="$(call release_flat,$(2),_ports.tsv)" PLACEMENTS_OUT=$$@ \
+	  $(call layout,scripts/slice_placements.tcl) > $(HANDOFF_LOGS)/slice_placements_$(8).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/slice_placements_$(8).log; exit 1; }
+	@grep -E '^(u_slice|SLICE)' $(HANDOFF_LOGS)/slice_placements_$(8).log
+
+$(1)/bist_map.tsv: $(3)/12_finish.stamp $(4)/12_finish.stamp doc/interface.rst \
+		scripts/bist_map.py scripts/scan_shift.py $(7)
+	@mkdir -p $$(@D)
+	python3 scripts/bist_map.py $(4)/final.v $(3)/final.v --out $$@ \
+	  --interface doc/interface.rst --bench-log $(7)
+
+$(1)/flat_timing.txt: $(call release_flat,$(2),.txt) scripts/flat_timing_report.tcl
+	@mkdir -p $$(@D)
+	tclsh scripts/flat_timing_report.tcl $$@ $(call release_flat,$(2),.txt)
+endef
+
+# The checks, in the recipe of the release's own target.
+#   $(call release_checks,CHECKS,SLICE,TOP,LEVEL,SCAN_MAP,SCAN_FLOPS,XCHECK_DESIGN,SLICE_DEF,TOP_DEF)
+release_checks = \
+	$(MAKE) --no-print-directory $(call release_flat,$(1),.txt) || status=1; \
+	CHECK_DIR=$(1) $(call release_levels,$(2),$(3),$(4),SS) $(call layout,scripts/slvt_share.tcl) || status=1; \
+	CHECK_DIR=$(1) $(call release_levels,$(2),$(3),$(4),SS) $(call layout,scripts/macro_slack.tcl) || status=1; \
+	CHECK_DIR=$(1) $(call release_levels,$(2),$(3),$(4),SS) $(call layout,scripts/clock_report.tcl) || status=1; \
+	python3 scripts/scan_shift.py tinos_cpe $(5) $(3)/final.v $(2)/final.v --flops $(6) --out $(1)/scan || status=1; \
+	XCHECK_DESIGN=$(7) $(MAKE) --no-print-directory xcheck || status=1; \
+	LEVEL=$(4) SLICE_DEF=$(8) PLACED_DEF=$(9) $(call layout,scripts/check_floorplan.tcl) || status=1; \
+	tclsh scripts/ir_budget.tcl $(2)/reports/ir.txt $(3)/reports/ir.txt || status=1
+
 handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-eco handoff-1g $(SCAN_MAP) $(SCAN_FLOPS) $(SLICE_PINS) $(SLICE_PLACEMENTS) $(BIST_MAP) $(FLAT_TIMING)
 
 # ECO SOURCES
@@ -268,7 +319,6 @@ ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(SOURCES_tinos_cpe))
 ECO_START := $(BUILD)/tinos_cpe/12_finish.odb
 ECO_SCRIPTS := flow/lib/functional_eco.tcl flow/lib/clock.tcl flow/lib/scan.tcl scripts/tsv.tcl flow/tinos_cpe/eco.tcl $(ECO_HOOK_FILES)
 ECO_CHECK_DIR := $(BUILD)/checks_eco
-ECO_FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$(corner).txt)
 
 $(eval $(call stage,tinos_cpe,1_synth,$(ECO_SRC)/.done $(SDC_tinos_cpe) $(CONSTRAINT_FILES) flow/tinos_cpe/config.tcl flow/lib/libraries.tcl $(SYNTH_SCRIPT),\
 	$(ECO_SOURCES) $(SDC_tinos_cpe) $(CONSTRAINT_FILES) flow/tinos_cpe/config.tcl flow/lib/libraries.tcl $(SYNTH_SCRIPT),\
@@ -314,7 +364,6 @@ $(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS) &: $(BUILD)/cpe_slice/5_scan.stamp $(ECO_BUILD
 
 # The hand-off tables of release 1.1 come from the ECO's top as release
 # 1.0's come from its own, with the bench run bist of the patched copy.
-ECO_FLAT_PORTS := $(foreach corner,$(FLAT_CORNERS),$(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$(corner)_ports.tsv)
 ECO_BIST_LOG := $(ECO_SRC)/build/tb/bist.verilator.log
 ECO_TABLES := $(addprefix $(RELEASE_1_1)/,slice_pins.tsv slice_placements.tsv bist_map.tsv flat_timing.txt)
 
@@ -322,25 +371,10 @@ $(RELEASE_1_1)/slice_pins.tsv: $(SLICE_PINS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(RELEASE_1_1)/slice_placements.tsv: $(SLICE_PINS) $(ECO_FLAT_PORTS) $(ECO_BUILD)/12_finish.stamp scripts/slice_placements.tcl scripts/tsv.tcl
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	TOP_DB=$(ECO_BUILD)/final.odb SLICE_PINS=$(SLICE_PINS) FLAT_PORTS="$(ECO_FLAT_PORTS)" PLACEMENTS_OUT=$@ \
-	  $(call layout,scripts/slice_placements.tcl) > $(HANDOFF_LOGS)/slice_placements_1_1.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/slice_placements_1_1.log; exit 1; }
-	@grep -E '^(u_slice|SLICE)' $(HANDOFF_LOGS)/slice_placements_1_1.log
-
 $(ECO_BIST_LOG): $(ECO_SRC)/.done
 	$(ECO_SRC)/tb/run.sh bist verilator
 
-$(RELEASE_1_1)/bist_map.tsv: $(BUILD)/cpe_slice/12_finish.stamp $(ECO_BUILD)/12_finish.stamp doc/interface.rst \
-		scripts/bist_map.py scripts/scan_shift.py $(ECO_BIST_LOG)
-	@mkdir -p $(@D)
-	python3 scripts/bist_map.py $(ECO_BUILD)/final.v $(BUILD)/cpe_slice/final.v --out $@ \
-	  --interface doc/interface.rst --bench-log $(ECO_BIST_LOG)
-
-$(RELEASE_1_1)/flat_timing.txt: $(ECO_FLAT_REPORTS) scripts/flat_timing_report.tcl
-	@mkdir -p $(@D)
-	tclsh scripts/flat_timing_report.tcl $@ $(ECO_FLAT_REPORTS)
+$(eval $(call release_tables,$(RELEASE_1_1),$(ECO_CHECK_DIR),$(BUILD)/cpe_slice,$(ECO_BUILD),tinos_cpe,$(SLICE_PINS),$(ECO_BIST_LOG),1_1))
 
 handoff-eco: handoff-tinos_cpe_eco $(RELEASE_1_1)/cpe_slice/.done $(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS) $(ECO_TABLES)
 
@@ -394,8 +428,6 @@ GRADE_CHECK_DIR := $(BUILD)/checks_1g
 GRADE_SCAN_MAP := $(RELEASE_1_2)/scan_chains.tsv
 GRADE_SCAN_FLOPS := $(RELEASE_1_2)/scan_flops.tsv
 GRADE_SLICE_PINS := $(RELEASE_1_2)/slice_pins.tsv
-GRADE_FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_$(corner).txt)
-GRADE_FLAT_PORTS := $(foreach corner,$(FLAT_CORNERS),$(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_$(corner)_ports.tsv)
 GRADE_BIST_LOG := $(ECO_SRC)/build/tb/tinos_cpe_1g/bist.verilator.log
 GRADE_TABLES := $(GRADE_SLICE_PINS) $(addprefix $(RELEASE_1_2)/,slice_placements.tsv bist_map.tsv flat_timing.txt)
 
@@ -407,19 +439,6 @@ $(GRADE_SCAN_MAP) $(GRADE_SCAN_FLOPS) &: $(BUILD)/cpe_slice_1g/5_scan.stamp $(BU
 	@mkdir -p $(@D)
 	tclsh scripts/scan_chain_map.tcl $(BUILD)/cpe_slice_1g/scan/chains.tsv $(BUILD)/tinos_cpe_1g/scan/chains.tsv $(GRADE_SCAN_MAP) $(GRADE_SCAN_FLOPS)
 
-# The project's scripts read the grade's netlists, wires and constraints
-# through these.
-grade_levels = SLICE_NETLIST=$(BUILD)/cpe_slice_1g/final.v TOP_NETLIST=$(BUILD)/tinos_cpe_1g/final.v \
-	SLICE_SPEF=$(BUILD)/cpe_slice_1g/abstract/cpe_slice_$(1).spef TOP_SPEF=$(BUILD)/tinos_cpe_1g/abstract/tinos_cpe_$(1).spef \
-	$(foreach mode,func shift mbist,MODE_SDC_$(mode)=constraints/tinos_cpe_1g.$(mode).sdc)
-
-$(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_%.txt $(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_%_ports.tsv: $(BUILD)/cpe_slice_1g/views.stamp \
-		$(BUILD)/tinos_cpe_1g/views.stamp $(call MODE_SDCS,tinos_cpe_1g) $(CONSTRAINT_FILES) scripts/flat_timing.tcl scripts/flat_design.tcl
-	@mkdir -p $(GRADE_CHECK_DIR)
-	CORNER=$* CHECK_DIR=$(GRADE_CHECK_DIR) $(call grade_levels,$*) $(call layout,scripts/flat_timing.tcl) \
-	  > $(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_$*.log 2>&1 || { tail -20 $(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_$*.log; exit 1; }
-	@tail -1 $(GRADE_CHECK_DIR)/flat_timing_tinos_cpe_$*.log
-
 $(GRADE_SLICE_PINS): $(BUILD)/cpe_slice_1g/12_finish.stamp $(call MODE_SDCS,cpe_slice_1g) $(CONSTRAINT_FILES) \
 		doc/specification.rst scripts/slice_pins.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
@@ -428,25 +447,10 @@ $(GRADE_SLICE_PINS): $(BUILD)/cpe_slice_1g/12_finish.stamp $(call MODE_SDCS,cpe_
 	  || { tail -20 $(HANDOFF_LOGS)/slice_pins_1_2.log; exit 1; }
 	@tail -2 $(HANDOFF_LOGS)/slice_pins_1_2.log
 
-$(RELEASE_1_2)/slice_placements.tsv: $(GRADE_SLICE_PINS) $(GRADE_FLAT_PORTS) $(BUILD)/tinos_cpe_1g/12_finish.stamp scripts/slice_placements.tcl scripts/tsv.tcl
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	TOP_DB=$(BUILD)/tinos_cpe_1g/final.odb SLICE_PINS=$(GRADE_SLICE_PINS) FLAT_PORTS="$(GRADE_FLAT_PORTS)" PLACEMENTS_OUT=$@ \
-	  $(call layout,scripts/slice_placements.tcl) > $(HANDOFF_LOGS)/slice_placements_1_2.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/slice_placements_1_2.log; exit 1; }
-	@grep -E '^(u_slice|SLICE)' $(HANDOFF_LOGS)/slice_placements_1_2.log
-
 $(GRADE_BIST_LOG): $(ECO_SRC)/.done
 	BENCH_DESIGN=$(GRADE_BENCH_DESIGN) $(ECO_SRC)/tb/run.sh bist verilator
 
-$(RELEASE_1_2)/bist_map.tsv: $(BUILD)/cpe_slice_1g/12_finish.stamp $(BUILD)/tinos_cpe_1g/12_finish.stamp doc/interface.rst \
-		scripts/bist_map.py scripts/scan_shift.py $(GRADE_BIST_LOG)
-	@mkdir -p $(@D)
-	python3 scripts/bist_map.py $(BUILD)/tinos_cpe_1g/final.v $(BUILD)/cpe_slice_1g/final.v --out $@ \
-	  --interface doc/interface.rst --bench-log $(GRADE_BIST_LOG)
-
-$(RELEASE_1_2)/flat_timing.txt: $(GRADE_FLAT_REPORTS) scripts/flat_timing_report.tcl
-	@mkdir -p $(@D)
-	tclsh scripts/flat_timing_report.tcl $@ $(GRADE_FLAT_REPORTS)
+$(eval $(call release_tables,$(RELEASE_1_2),$(GRADE_CHECK_DIR),$(BUILD)/cpe_slice_1g,$(BUILD)/tinos_cpe_1g,tinos_cpe_1g,$(GRADE_SLICE_PINS),$(GRADE_BIST_LOG),1_2))
 
 handoff-1g: handoff-cpe_slice_1g handoff-tinos_cpe_1g $(GRADE_SCAN_MAP) $(GRADE_SCAN_FLOPS) $(GRADE_TABLES)
 
@@ -458,17 +462,8 @@ checks-1g: $(BUILD)/cpe_slice_1g/views.stamp $(BUILD)/tinos_cpe_1g/views.stamp $
 		$(BUILD)/cpe_slice_1g/ir.stamp $(BUILD)/tinos_cpe_1g/ir.stamp
 	@mkdir -p $(GRADE_CHECK_DIR)
 	status=0; \
-	$(MAKE) --no-print-directory $(GRADE_FLAT_REPORTS) || status=1; \
-	CHECK_DIR=$(GRADE_CHECK_DIR) $(call grade_levels,SS) $(call layout,scripts/slvt_share.tcl) || status=1; \
-	CHECK_DIR=$(GRADE_CHECK_DIR) $(call grade_levels,SS) $(call layout,scripts/macro_slack.tcl) || status=1; \
-	CHECK_DIR=$(GRADE_CHECK_DIR) $(call grade_levels,SS) $(call layout,scripts/clock_report.tcl) || status=1; \
-	python3 scripts/scan_shift.py tinos_cpe $(GRADE_SCAN_MAP) $(BUILD)/tinos_cpe_1g/final.v $(BUILD)/cpe_slice_1g/final.v \
-	  --flops $(GRADE_SCAN_FLOPS) --out $(GRADE_CHECK_DIR)/scan || status=1; \
-	XCHECK_DESIGN=$(ECO_DIR)/tinos_cpe_1g.json $(MAKE) --no-print-directory xcheck || status=1; \
-	LEVEL=tinos_cpe_1g SLICE_DEF=$(BUILD)/cpe_slice_1g/5_scan.def PLACED_DEF=$(BUILD)/tinos_cpe_1g/5_scan.def \
-	  $(call layout,scripts/check_floorplan.tcl) || status=1; \
+	$(call release_checks,$(GRADE_CHECK_DIR),$(BUILD)/cpe_slice_1g,$(BUILD)/tinos_cpe_1g,tinos_cpe_1g,$(GRADE_SCAN_MAP),$(GRADE_SCAN_FLOPS),$(ECO_DIR)/tinos_cpe_1g.json,$(BUILD)/cpe_slice_1g/5_scan.def,$(BUILD)/tinos_cpe_1g/5_scan.def); \
 	$(MAKE) --no-print-directory check-floorplan-1g || status=1; \
-	tclsh scripts/ir_budget.tcl $(BUILD)/cpe_slice_1g/reports/ir.txt $(BUILD)/tinos_cpe_1g/reports/ir.txt || status=1; \
 	$(MAKE) --no-print-directory $(RELEASE_1_2)/bist_map.tsv $(RELEASE_1_2)/slice_placements.tsv || status=1; \
 	exit $$status
 
@@ -608,29 +603,11 @@ checks: $(BUILD)/cpe_slice/views.stamp $(BUILD)/tinos_cpe/views.stamp $(SCAN_MAP
 # Release 1.1's checks: those of make checks on the ECO's top beside
 # release 1.0's slice, the four-state run on the patched RTL, the top's
 # floorplan check on the ECO's route and the IR sum, in build/checks_eco.
-eco_top = TOP_NETLIST=$(ECO_BUILD)/final.v TOP_SPEF=$(ECO_BUILD)/abstract/tinos_cpe_$(1).spef
-
-$(ECO_CHECK_DIR)/flat_timing_tinos_cpe_%.txt $(ECO_CHECK_DIR)/flat_timing_tinos_cpe_%_ports.tsv: $(BUILD)/cpe_slice/views.stamp $(ECO_BUILD)/views.stamp $(call MODE_SDCS,tinos_cpe) \
-		$(CONSTRAINT_FILES) scripts/flat_timing.tcl scripts/flat_design.tcl
-	@mkdir -p $(ECO_CHECK_DIR)
-	CORNER=$* CHECK_DIR=$(ECO_CHECK_DIR) $(call eco_top,$*) $(call layout,scripts/flat_timing.tcl) \
-	  > $(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$*.log 2>&1 || { tail -20 $(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$*.log; exit 1; }
-	@tail -1 $(ECO_CHECK_DIR)/flat_timing_tinos_cpe_$*.log
-
 checks-eco: $(BUILD)/cpe_slice/views.stamp $(ECO_BUILD)/views.stamp $(ECO_SCAN_MAP) $(ECO_SCAN_FLOPS) $(ECO_SRC)/.done \
 		$(BUILD)/cpe_slice/ir.stamp $(ECO_BUILD)/ir.stamp
 	@mkdir -p $(ECO_CHECK_DIR)
 	status=0; \
-	$(MAKE) --no-print-directory $(ECO_FLAT_REPORTS) || status=1; \
-	CHECK_DIR=$(ECO_CHECK_DIR) TOP_NETLIST=$(ECO_BUILD)/final.v $(call layout,scripts/slvt_share.tcl) || status=1; \
-	CHECK_DIR=$(ECO_CHECK_DIR) $(call eco_top,SS) $(call layout,scripts/macro_slack.tcl) || status=1; \
-	CHECK_DIR=$(ECO_CHECK_DIR) $(call eco_top,SS) $(call layout,scripts/clock_report.tcl) || status=1; \
-	python3 scripts/scan_shift.py tinos_cpe $(ECO_SCAN_MAP) $(ECO_BUILD)/final.v $(BUILD)/cpe_slice/final.v \
-	  --flops $(ECO_SCAN_FLOPS) --out $(ECO_CHECK_DIR)/scan || status=1; \
-	XCHECK_DESIGN=$(ECO_DESIGN) $(MAKE) --no-print-directory xcheck || status=1; \
-	LEVEL=tinos_cpe SLICE_DEF=$(BUILD)/cpe_slice/5_scan.def PLACED_DEF=$(ECO_BUILD)/11_eco.def \
-	  $(call layout,scripts/check_floorplan.tcl) || status=1; \
-	tclsh scripts/ir_budget.tcl $(BUILD)/cpe_slice/reports/ir.txt $(ECO_BUILD)/reports/ir.txt || status=1; \
+	$(call release_checks,$(ECO_CHECK_DIR),$(BUILD)/cpe_slice,$(ECO_BUILD),tinos_cpe,$(ECO_SCAN_MAP),$(ECO_SCAN_FLOPS),$(ECO_DESIGN),$(BUILD)/cpe_slice/5_scan.def,$(ECO_BUILD)/11_eco.def); \
 	$(MAKE) --no-print-directory eco-hold || status=1; \
 	exit $$status
 
