@@ -466,7 +466,7 @@ module cpe_pool
           grant_status[s] <= GRANT_BUSY;
         end else if (granted) begin
           grant_status[s] <= GRANT_OK;
-        end else if (holder || reserve_take) begin
+        end else if ((holder && reservable[floor_part]) || reserve_take) begin
           grant_status[s] <= GRANT_HOLDER;
         end else begin
           grant_status[s] <= GRANT_REFUSED;
@@ -484,8 +484,11 @@ module cpe_pool
   end
 
   // STARVATION RESERVATION
+  // The holder gives the reservation up when it is granted, and also when its
+  // shared part no longer fits with nothing else held: W_eff can shrink under
+  // it, and its own floor part can shrink, so it could never be granted.
   assign reserve_take = decide_alloc && decide_urgent && !reserve_valid && shared_short && reservable[floor_part];
-  assign reserve_release = granted && holder;
+  assign reserve_release = decide_alloc && holder && (granted || !reservable[floor_part]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
