@@ -34,11 +34,12 @@ module cpe_pool_free_queue
   } free_entry_t;
 
   localparam int DEPTH = FREE_CREDITS;
+  localparam int INDEX_BITS = $clog2(DEPTH);
 
   logic [SLICES-1:0]              entry_valid;
   free_entry_t [SLICES-1:0]       entry;
-  logic [SLICES-1:0][2:0]         write_pointer;
-  logic [SLICES-1:0][2:0]         read_pointer;
+  logic [SLICES-1:0][INDEX_BITS:0] write_pointer;
+  logic [SLICES-1:0][INDEX_BITS:0] read_pointer;
   logic [SLICES-1:0]              waiting;
   logic [SLICES-1:0]              take;
   logic [1:0]                     first;            // round-robin start
@@ -77,7 +78,7 @@ module cpe_pool_free_queue
 
       cpe_clock_gate u_slot_gate (
         .clk       (clk),
-        .enable    (entry_valid[s] & (write_pointer[s][1:0] == 2'(i))),
+        .enable    (entry_valid[s] & (write_pointer[s][INDEX_BITS-1:0] == INDEX_BITS'(i))),
         .scan_en   (scan_en),
         .gated_clk (slot_clk)
       );
@@ -95,16 +96,16 @@ module cpe_pool_free_queue
         read_pointer[s] <= '0;
       end else begin
         if (entry_valid[s]) begin
-          write_pointer[s] <= write_pointer[s] + 3'd1;
+          write_pointer[s] <= write_pointer[s] + 1'b1;
         end
         if (take[s]) begin
-          read_pointer[s] <= read_pointer[s] + 3'd1;
+          read_pointer[s] <= read_pointer[s] + 1'b1;
         end
       end
     end
 
     assign waiting[s] = write_pointer[s] != read_pointer[s];
-    assign oldest[s] = slot[read_pointer[s][1:0]];
+    assign oldest[s] = slot[read_pointer[s][INDEX_BITS-1:0]];
   end
 
   assign queued = |waiting;

@@ -26,7 +26,7 @@ module slice_free
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  count;
-  logic [2:0]  credits;
+  logic [3:0]  credits;
   logic        send;
   logic        out_clk;
 
@@ -50,7 +50,7 @@ module slice_free
   end
 
   // POINTERS AND CREDITS
-  assign send = count != 3'd0 && credits != 3'd0 && !bist_sel;
+  assign send = count != 3'd0 && credits != 4'd0 && !bist_sel;
   assign room = 3'(DEPTH) - count;
 
   always_ff @(posedge clk) begin
@@ -58,7 +58,7 @@ module slice_free
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       count <= 3'd0;
-      credits <= 3'(FREE_CREDITS);
+      credits <= 4'(FREE_CREDITS);
       free_valid <= 1'b0;
     end else begin
       if (push_valid) begin
@@ -68,7 +68,7 @@ module slice_free
         read_pointer <= read_pointer + 2'd1;
       end
       count <= count + {2'd0, push_valid} - {2'd0, send};
-      credits <= credits + {2'd0, credit} - {2'd0, send};
+      credits <= credits + {3'd0, credit} - {3'd0, send};
       free_valid <= send;
     end
   end
