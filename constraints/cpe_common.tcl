@@ -20,10 +20,10 @@ foreach macro {fakeregfile_128x64 fakeram_256x64} {
 
 # BIST SELECT
 
-# The collar select is held in static registers whose names contain
-# bist_sel: the sticky test flag and its staging copies at the top, and the
-# port register in the slice. The value goes on each register's output,
-# inverted where only QN is left after synthesis or scan.
+# The collar select is held in registers whose names contain bist_sel: the
+# sticky test flag and its staging copies at the top, and the port register
+# in the slice. The value goes on each register's output, inverted where
+# only QN is left after synthesis or scan.
 proc set_bist_select {value} {
     set found 0
     foreach register [all_registers -cells] {
@@ -43,7 +43,6 @@ proc set_bist_select {value} {
         } else {
             error "set_bist_select: [get_full_name $register] has neither Q nor QN"
         }
-        # Static collar select, high only in mbist.
         set_case_analysis $level $pin
         incr found
     }

@@ -24,11 +24,12 @@ if {$sdc_mode ne "shift"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# The sticky test flag selects the BIST collars only in mbist.
-# In shift these registers are links of the scan chains, so no value is set
-# there and their shift paths stay timed.
-if {$sdc_mode ne "shift"} {
-    set_bist_select [expr {$sdc_mode eq "mbist"}]
+# The test flag is held high through an mbist run, whose start it follows,
+# so it is a constant only in mbist. In func it rises at speed when a start
+# is taken, and its paths are timed as any register's. In shift its
+# registers are links of the scan chains.
+if {$sdc_mode eq "mbist"} {
+    set_bist_select 1
 }
 
 # PORT DRIVE AND LOAD
