@@ -1,5 +1,5 @@
-# Release 1.3's slice: the 1 GHz grade's slice with spare cells, built from
-# the grade's design description and sources at 1,000 ps.
+# Release 1.4's slice: the 1 GHz grade's slice with spare cells, built from
+# the grade's design description and the release's sources at 1,000 ps.
 include = ["signoff/cpe_slice_1g.limits.toml", "signoff/cpe_slice.common.toml"]
 design = "build/eco/cpe_slice_1g.json"
 
@@ -23,18 +23,20 @@ name = "mbist"
 sdc = ["constraints/cpe_slice_1g.mbist.sdc"]
 
 # DROP-IN
-# The top of release 1.3 sees release 1.2's slice interface.
+# The top of release 1.4 sees release 1.3's slice interface, which is
+# release 1.2's. The reference holds release 1.3's outline, rows, macros and
+# pins.
 [frozen]
-start = "build/cpe_slice_1g/final.def"
+start = "flow/drop_in/cpe_slice.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a drop-in for release 1.2, so the slice keeps the ports, pins and outline that the top's floorplan and channels were built around"
+reason = "release 1.4 is a drop-in for release 1.3, so the slice keeps the ports, pins and outline that the top's floorplan and channels were built around"
 
 # FAULTS
-# The base slice's floorplan check on its placed layout with one spare
+# The slice's floorplan check on its placed layout with one spare
 # input moved from its tie cell onto the ground rail.
 [[fault]]
 name = "spare_input_on_rail"
 build = "awk -f tests/cases/floorplan/spare_input_on_rail.awk build/cpe_slice_1g_spares/5_scan.def > build/cpe_slice_1g_spares/5_scan.case.def && mv build/cpe_slice_1g_spares/5_scan.case.def build/cpe_slice_1g_spares/5_scan.def"
-command = "make check-floorplan-spares"
+command = "make check-floorplan"
 needs = ["build/cpe_slice_1g_spares/2_floorplan.def", "build/cpe_slice_1g_spares/5_scan.def", "build/cpe_slice_1g_spares/spares/inserted.tsv"]
 says = "misses: 1"

@@ -1,4 +1,4 @@
-# Release 1.3's slice: the 1 GHz grade's settings, with spare cells.
+# The production base's slice: the 1 GHz grade's settings, with spare cells.
 source [file join [file dirname [info script]] .. cpe_slice_1g config.tcl]
 
 # SPARE CELLS

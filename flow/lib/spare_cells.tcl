@@ -1,5 +1,5 @@
 # SPARE GROUP
-# The cells of one spare group, the same in both levels of release 1.3, in
+# The cells of one spare group, the same in both levels, in
 # LVT (the flavour that synthesis maps to). Beside the kinds that any
 # change may need (inverters and buffers of two strengths, NAND2, NOR2,
 # AND2, OR2, XOR2, XNOR2, AOI22, OAI22), the group holds the three complex

@@ -1,10 +1,14 @@
-# Release 1.3's top: the 1 GHz grade's settings, on release 1.3's slice,
-# with spare cells.
+# The production base's top: the 1 GHz grade's settings, on the base's
+# slice, with spare cells.
 source [file join [file dirname [info script]] .. tinos_cpe_1g config.tcl]
 
 # DESIGN
 set block_lefs {build/cpe_slice_1g_spares/abstract/cpe_slice.lef}
 set block_libs {build/cpe_slice_1g_spares/abstract/cpe_slice_%CORNER%.lib}
+
+# FLOORPLAN
+# The signal pins are release 1.3's, which are release 1.1's.
+set fixed_pins_lef flow/drop_in/tinos_cpe.lef
 
 # FINISH
 set block_gds {build/cpe_slice_1g_spares/final.gds}
