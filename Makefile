@@ -21,7 +21,7 @@ $(foreach level,$(LEVELS),$(eval LEVEL_SETTINGS_$(level) := flow/lib/spare_cells
 
 STAGE_TARGETS := synth floorplan pdn global scan place clock route final views ir handoff
 .PHONY: all sources bench bench-pins bench-fourstate xcheck unit-held prove prove-mutants ci ci-flow ci-signoff ci-floorplan \
-	check-floorplan spare-access checks handoff scan-map images drop-in signoff FORCE \
+	check-floorplan spare-access bist-select checks handoff scan-map images drop-in signoff FORCE \
 	$(foreach level,$(LEVELS),$(foreach target,$(STAGE_TARGETS),$(target)-$(level)))
 .DELETE_ON_ERROR:
 
@@ -408,16 +408,24 @@ spare-access: $(BUILD)/$(SLICE_LEVEL)/12_finish.stamp $(BUILD)/$(TOP_LEVEL)/12_f
 	  grep -E '^(spare access|unrouted|Error)' $(CHECK_DIR)/spare_access_$$level.log || echo "$$level: no result"; \
 	done; exit $$status
 
+# Whether every register of the test flag starts timed paths in func, on
+# the flat block at SS. BIST_SELECT_CASE may name a func constraint file
+# from tests/cases/bist_select, on which the target fails.
+bist-select: $(foreach level,$(LEVELS),$(BUILD)/$(level)/views.stamp)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DIR=$(CHECK_DIR) $(CHECK_LEVELS) $(if $(BIST_SELECT_CASE),MODE_SDC_func=$(BIST_SELECT_CASE)) \
+	  $(call layout,scripts/bist_select.tcl)
+
 # The targets that sign-off does not measure, each judged by its own
 # script on the routed levels: flat timing across both levels at SS and
-# FF, the SLVT share, macro slack, clock and port skew, the scan shift
-# through all chains with every flop in the hand-off's order and the spare
-# flops apart, unknown outputs after reset, the floorplan of each level with
-# its spare items on the placed and on the final layout, the IR sum, the
-# spares' pin access, and the BIST map and slice placements of the
-# hand-off, in build/checks. The flat runs are the hand-off's, made once; a
-# failed one leaves no report, so it runs again. Every script runs even
-# when one fails.
+# FF, the SLVT share, macro slack, clock and port skew, the timing of the
+# test flag's paths in func, the scan shift through all chains with every
+# flop in the hand-off's order and the spare flops apart, unknown outputs
+# after reset, the floorplan of each level with its spare items on the
+# placed and on the final layout, the IR sum, the spares' pin access, and
+# the BIST map and slice placements of the hand-off, in build/checks. The
+# flat runs are the hand-off's, made once; a failed one leaves no report,
+# so it runs again. Every script runs even when one fails.
 CHECK_LEVELS = $(call release_levels,$(BUILD)/$(SLICE_LEVEL),$(BUILD)/$(TOP_LEVEL),$(TOP_LEVEL),SS)
 
 checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/views.stamp $(BUILD)/$(level)/ir.stamp) $(SCAN_MAP) $(SCAN_FLOPS) $(ECO_SRC)/.done
@@ -427,6 +435,7 @@ checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/views.stamp $(BUILD)/$(level
 	CHECK_DIR=$(CHECK_DIR) $(CHECK_LEVELS) $(call layout,scripts/slvt_share.tcl) || status=1; \
 	CHECK_DIR=$(CHECK_DIR) $(CHECK_LEVELS) $(call layout,scripts/macro_slack.tcl) || status=1; \
 	CHECK_DIR=$(CHECK_DIR) $(CHECK_LEVELS) $(call layout,scripts/clock_report.tcl) || status=1; \
+	$(MAKE) --no-print-directory bist-select || status=1; \
 	python3 scripts/scan_shift.py tinos_cpe $(SCAN_MAP) $(BUILD)/$(TOP_LEVEL)/final.v $(BUILD)/$(SLICE_LEVEL)/final.v \
 	  --flops $(SCAN_FLOPS) --out $(CHECK_DIR)/scan --spares 'spare_g*' || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
