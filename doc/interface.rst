@@ -373,11 +373,15 @@ Starvation reservation. A slice marks a request urgent after its step has been
 refused for resources four times. An urgent request that is refused for shared
 capacity takes the pool's single reservation when it is free and its shared
 part could be granted with nothing else held (``s <= W_eff``). A request whose
-shared part exceeds ``W_eff`` is refused until configuration raises ``W``. While the
-reservation is held, only the holder and requests met wholly from their floor
-(``s = 0``) are granted. The reservation is released when the holder is
-granted. The refusal that takes the reservation, and every later refusal of
-the holder, is answered with status 3.
+shared part exceeds ``W_eff`` is refused until ``W_eff`` reaches its shared part
+(configuration raises ``W`` or lowers a floor). While the reservation is held,
+only the holder and requests met wholly from their floor (``s = 0``) are
+granted. The reservation is released when the pool decides a request of the
+holder and either grants it or finds its shared part over ``W_eff``, which a
+parity drop, a lowered ``W`` or floor, or floor grants of the holder's own
+communicator can cause. The refusal that takes the reservation, and every
+later refusal of the holder while its shared part is at most ``W_eff``, is
+answered with status 3.
 
 While any step of a slice waits in its deferred vector, the holder is the only
 step refused for resources that keeps its admission entry. Every other such

@@ -478,10 +478,15 @@ one-buffer requests take each buffer as it is freed. An urgent request that is
 refused for shared capacity takes the single pool reservation when it is free.
 While the reservation is held, only the holder and requests met wholly from
 their floor are granted, and ``S`` can only fall until the holder fits. The
-reservation is released when the holder is granted. The pool answers the
-refusal that takes the reservation and every later refusal of the holder with
-status 3, and the slice keeps that step in its admission entry (section
-Admission unit).
+pool tests the holder again each time it decides one of the holder's
+requests. The reservation is released when that request is granted, or when
+its shared part no longer fits with nothing else held (``s > W_eff``): a parity
+drop or a lowered ``W`` shrinks ``W_eff``, and a lowered floor or floor grants
+of the holder's own communicator shrink its floor part. A holder released so
+is refused with status 0 and cannot take the reservation again until its
+shared part fits. The pool answers the refusal that takes the reservation and
+every later refusal of the holder while it still fits with status 3, and the
+slice keeps that step in its admission entry (section Admission unit).
 
 Held counts and ledger
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -607,9 +612,8 @@ These rules cannot be checked by the engine, and the testbench keeps to them.
   no arrival for an operation of the communicator may be outstanding either.
 - All events of one operation carry the same ``comm``.
 - A communicator whose floor is below the largest count of its steps needs
-  ``W_eff`` of at least the difference. Otherwise such a step is refused for
-  ever, and once it is urgent it holds the reservation and stops all shared
-  grants.
+  ``W_eff`` of at least the difference. Otherwise such a step is refused, and
+  takes no reservation, until ``W_eff`` reaches the difference.
 
 Initialization and resets
 -------------------------
