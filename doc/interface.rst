@@ -745,7 +745,7 @@ Scan and static test inputs are not registered.
    * - ``free_credit``
      - in
      - 1
-     - the pool took one free of this slice; the slice starts with 4 credits
+     - the pool took one free of this slice; the slice starts with 8 credits
    * - ``desc_valid``
      - out
      - 1

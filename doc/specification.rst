@@ -302,7 +302,12 @@ three events apart.
 
 A valid completion of a step with buffers passes its handles and labels to
 the free queue of the slice (``slice_free``, four entries), which sends them
-to the pool against free credits.
+to the pool against eight free credits. A credit can be spent again five
+cycles after its free was sent (the slice's output register, the pool's entry
+register, its credit register, the slice's input register and the count),
+later when the pool takes other slices' frees first. Eight credits therefore
+let one slice send a free every cycle, so a burst of completions with buffers
+does not fill the slice's queue and hold the event queue back.
 
 The step table is single-port. Configuration reads and writes of it travel
 through the event queue as events and take a pipeline slot. They cannot
@@ -588,7 +593,7 @@ request against the bound, counted from cycle 0 as above. For an outer slice the
 Frees
 ~~~~~
 
-Frees are queued in the pool per slice, four deep to match the slice's free
+Frees are queued in the pool per slice, eight deep to match the slice's free
 credits, taken round robin one a cycle, and returned as ``free_credit``. No
 free is taken in the ledger read cycle of a floor write, because a free and a
 floor write would both change ``Sum`` in one cycle. An
