@@ -496,8 +496,9 @@ Test
   one fail bit a macro as ``bist_map.tsv`` lists them.
   The run overwrites every macro, and the event and descriptor ports stay
   shut until the next core reset (interface note, section Resets and test).
-- Modes: ``func``, ``shift`` and ``mbist`` set ``scan_mode``, ``scan_en``
-  and the test flag by case analysis (specification, section Modes).
+- Modes: ``func``, ``shift`` and ``mbist`` set ``scan_mode`` and
+  ``scan_en`` by case analysis, and ``mbist`` the test flag, which ``func``
+  times (specification, section Modes).
 
 Open items
 ----------

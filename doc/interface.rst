@@ -762,7 +762,7 @@ Scan and static test inputs are not registered.
    * - ``bist_sel``
      - in
      - 1
-     - sticky test flag and static collar select, high from a BIST start to
+     - sticky test flag and collar select, high from a BIST start to
        the next core reset; while it is high no request, free or descriptor
        leaves the slice
    * - ``bist_run``

@@ -828,13 +828,13 @@ Modes
      - 1.176 ns
      - 0
      - 0
-     - 0
+     - timed
      - 20 ns
    * - shift
      - 10 ns
      - 1
      - timed input
-     - 0
+     - timed (chain links)
      - not a clock (muxed out)
    * - mbist
      - 1.176 ns
@@ -843,8 +843,13 @@ Modes
      - 1
      - 20 ns
 
-``bist_sel`` is the sticky test flag, set by case analysis on its register
-output.
+``bist_sel`` is the sticky test flag. It rises at speed in functional
+operation, a cycle before the run pulse, when a BIST start is taken, and
+stays high until the next core reset, so it is a constant (case analysis on
+the outputs of its registers) only in ``mbist``. In ``func`` the paths from
+its registers, through the slices' staging registers to the collar selects,
+the slices' sends and frees, the pool's refill and the port gate, are timed
+at the functional period as any register's.
 
 Clocks and resets
 -----------------
@@ -1055,7 +1060,7 @@ section Hand-off tables).
        ``init_done``, ``scan_mode``
      - 8
      - both
-     - 353 / 823 ps, ``bist_sel`` and ``scan_mode`` static
+     - 353 / 823 ps, ``scan_mode`` static
    * - scan
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 11
