@@ -336,7 +336,8 @@ What the chip must give the block
        synchronizer, so it must stay low for at least two cycles of its
        clock (``clk``, ``tck``) for one edge to see it cleanly. ``rst_n``
        acts at the sixth ``clk`` edge after it falls, and after it rises the
-       ports open at edge 143.
+       ports open at edge 143. The order of the two at power-up is in the
+       interface note, section Resets and test.
      - Resets
    * - supply on M9
      - ``VDD`` and ``VSS``, 0.7 V, each 23 vertical straps 1.6 um wide at a

@@ -260,7 +260,7 @@ Bits [127:124] give the word's kind. Kinds 0 to 3 are step descriptors, kind
      - zero
    * - [63:0]
      - ``data``
-     - read data, zero for a write
+     - read data, zero for a write or a status other than 0
 
 Every ``CFG_WRITE`` and every ``CFG_READ`` gives exactly one reply. Replies from
 one source (the top, or one slice) leave in the order of their requests.
@@ -455,6 +455,8 @@ bits, and reads return the value zero-extended to 64 bits.
 - The 32-bit counters and the two 24-bit counts in ``LEDGER`` wrap.
 - A write to a register marked "write clears" clears it whatever the data.
 - A read of a write-only register (``INJECT``, ``STAGE``) gets status 2.
+- A write takes the register's low bits and ignores the rest of the 16 data
+  bits.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -489,11 +491,13 @@ bits, and reads return the value zero-extended to 64 bits.
      - ``INJECT``
      - write
      - with bit 0 set, invert the parity of slot 0 of the next free-list
-       word written. With bit 0 clear, cancel an injection not yet made.
+       word written. With bit 0 clear, cancel an injection not yet made. A
+       write of 1 while an injection waits changes nothing.
    * - 0x204
      - ``SHARED_HELD``
      - read
-     - ``S`` (12 bits)
+     - ``S`` (12 bits) at the start of the cycle in which the pool decides
+       the read, as for ``PEAK_SHARED``
    * - 0x205
      - ``BAD_EVENTS``
      - read, write clears
@@ -509,7 +513,8 @@ bits, and reads return the value zero-extended to 64 bits.
    * - 0x208
      - ``ALLOC_WAIT``
      - read, write clears
-     - cycles with at least one allocation request at the pool (32 bits)
+     - cycles in which the pool answers at least one allocation request
+       (granted, refused or busy), one for a lone request (32 bits)
    * - 0x209
      - ``ALLOC_GRANTS``
      - read, write clears
@@ -517,7 +522,8 @@ bits, and reads return the value zero-extended to 64 bits.
    * - 0x20A
      - ``FREE_WAIT``
      - read, write clears
-     - cycles with at least one free queued at the pool (32 bits)
+     - cycles with at least one free waiting in the pool's free queues, one
+       for a lone free (32 bits)
    * - 0x20B
      - ``FREES``
      - read, write clears
@@ -548,7 +554,8 @@ Any other top address, or a write to a read-only register, gets reply status
    * - 0x100 + q
      - ``STAGE[q]``
      - write
-     - bits [16q+15:16q] of the staged step entry, q from 0 to 3
+     - bits [16q+15:16q] of the staged step entry, q from 0 to 3, kept until
+       written, reset 0
    * - 0x180
      - ``STALE_EVENTS``
      - read, write clears
@@ -600,9 +607,10 @@ rising edge of ``clk`` that samples the new level of ``rst_n``.
        first beat can be taken at edge 144
 
 ``evt_ready`` and ``desc_valid`` stay low from edge 6 after the fall until
-the initialization after the rise has ended. Work in flight at edge 6 is
-lost, and so is every beat taken at edges 1 to 6 after the fall. A
-configuration access lost this way gets no reply. A word taken by the DMA
+the initialization after the rise has ended. A beat taken at edges 1 to 5
+after the fall may take effect and may be answered up to edge 6. Work in
+flight at edge 6 is lost, as is a beat taken at edge 6, and an access not
+answered by edge 6 gets no reply. A word taken by the DMA
 block up to edge 6 was issued, and a word offered and not taken is
 withdrawn. Every operation becomes inactive with no arrivals, every count and
 register above returns to its reset value, the free list holds all 2,048
@@ -614,16 +622,20 @@ for it, because the engine cannot tell a stale ``COMPLETION`` from a new one.
 ``tck_rst_n`` resets only the ``tck`` registers of the test interface. A BIST run
 in progress continues, and ``bist_done``, ``bist_pass`` and ``bist_fail``
 show its result once it has finished, a few ``tck`` cycles after
-``tck_rst_n`` rises.
+``tck_rst_n`` rises. Edge 1 is the first rising edge of ``tck`` that samples
+the new level of ``tck_rst_n``. After a fall the ``tck`` registers run on
+through edge 3 and take their reset values at edge 4. After a rise they leave
+reset at edge 4, and a ``bist_start`` level that is high at that edge is not a
+new start. After power-up, ``tck`` must run and ``tck_rst_n`` must be held low
+for at least two ``tck`` cycles before ``rst_n`` rises. ``tck`` may stop after
+that.
 
 A rising edge of ``bist_start`` starts one MBIST run of all 18 macros, at
 once across the slices and the pool. A start during a core reset or its
 initialization waits until the initialization ends. A start while a run is in
-progress is ignored. A core reset ends a run and clears its result. A
-``bist_start`` level that is already high when ``tck_rst_n`` rises is not a new
-start. The run overwrites every
-macro, so from its start ``evt_ready`` and ``desc_valid`` stay low until the
-next core reset. ``bist_done`` falls within a few ``tck`` cycles of a new start
+progress is ignored. A core reset ends a run and clears its result. The run
+overwrites every macro, so from its start ``evt_ready`` and ``desc_valid``
+stay low until the next core reset. ``bist_done`` falls within a few ``tck`` cycles of a new start
 and rises when the run ends. A set bit of ``bist_fail`` marks a failing macro:
 
 .. list-table::

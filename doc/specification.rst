@@ -696,8 +696,10 @@ Core reset in mid-traffic
 Until the reset arrives at edge 6 after ``rst_n`` falls, the engine runs on
 and ``evt_ready`` and ``desc_valid`` can still be high.
 
-- An event beat taken before the reset arrives is lost, whether it was taken
-  before or after ``rst_n`` fell.
+- An event beat taken at edges 1 to 5 after ``rst_n`` falls may take effect
+  (a ``STEP`` write stays in the step table, which the reset does not clear)
+  and may be answered up to edge 6. Work in flight at edge 6 is lost, as is a
+  beat taken at edge 6, and an access not answered by then gets no reply.
 - A descriptor taken by the DMA block before the reset arrives was issued. Its
   completion is stale (see Rules for software).
 - A descriptor offered and not taken is withdrawn.
@@ -724,8 +726,9 @@ Test-controller reset
 no effect on traffic. During a BIST run the run continues, and ``bist_done``,
 ``bist_pass`` and ``bist_fail`` show its result once it has finished, a few
 ``tck`` cycles after ``tck_rst_n`` rises. The start edge detector resets to
-the high state, and a ``bist_start`` held high through the reset is not taken
-as a new start.
+the high state, so a ``bist_start`` that is high when the ``tck`` registers
+leave reset is not taken as a new start (interface note, section Resets and
+test, gives the edges and the order at power-up).
 
 Test
 ----
