@@ -149,11 +149,12 @@ endef
 # The top is built on the routed slice: its LEF, and a timing view for each
 # corner, each written in a session of its own from constraints without
 # input drivers, so that no view takes another corner's delays or counts
-# the clock port's driver into its arcs. The top's signal pins are placed
-# from the drop-in reference (below).
+# the clock port's driver into its arcs. Each level's signal pins are
+# placed from the drop-in reference (below), a floorplan input too.
 VIEW_CORNERS := SS TT FF
 SLICE_ABSTRACT := $(BUILD)/$(SLICE_LEVEL)/abstract
 DROP_IN := flow/drop_in
+BLOCK_VIEWS_$(SLICE_LEVEL) := $(DROP_IN)/cpe_slice.lef
 BLOCK_VIEWS_$(TOP_LEVEL) := $(SLICE_ABSTRACT)/cpe_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_ABSTRACT)/cpe_slice_$(corner).lib) \
 	$(DROP_IN)/tinos_cpe.lef
 BLOCK_GDS_$(TOP_LEVEL) := $(BUILD)/$(SLICE_LEVEL)/final.gds
@@ -166,11 +167,12 @@ $(BLOCK_POWER_$(TOP_LEVEL)): ir-$(SLICE_LEVEL)
 $(foreach level,$(LEVELS),$(eval $(call layout_stages,$(level))))
 
 # DROP-IN REFERENCE
-# Release 1.4 keeps release 1.3's outline and pins: the top's signal pins
-# are placed from the reference LEF, and sign-off's frozen tables compare
-# both final layouts with the reference DEFs (outline, rows, macros and
-# pins). make drop-in writes them again from the build folder of release
-# 1.3 (RELEASE_1_3_BUILD), whose top LEF holds release 1.1's pins.
+# Release 1.4 keeps release 1.3's outline and pins: each level's signal
+# pins are placed from its reference LEF, and sign-off's frozen tables
+# compare both final layouts with the reference DEFs (outline, rows, macros
+# and pins). make drop-in writes them again from the build folder of
+# release 1.3 (RELEASE_1_3_BUILD), whose LEFs hold release 1.2's pins, the
+# top's being release 1.1's.
 drop-in:
 	@test -f "$(RELEASE_1_3_BUILD)/$(TOP_LEVEL)/final.def" || { echo "make drop-in: RELEASE_1_3_BUILD holds no release 1.3 layout"; exit 1; }
 	python3 scripts/pin_reference.py $(RELEASE_1_3_BUILD)/$(SLICE_LEVEL)/final.def $(DROP_IN)/cpe_slice.def \
@@ -179,6 +181,8 @@ drop-in:
 	  --note "Outline, rows, macros and pins of release 1.3's final top, written by make drop-in."
 	python3 scripts/pin_reference.py $(RELEASE_1_3_BUILD)/$(TOP_LEVEL)/abstract/tinos_cpe.lef $(DROP_IN)/tinos_cpe.lef \
 	  --note "Signal pins of release 1.3's top LEF, written by make drop-in."
+	python3 scripts/pin_reference.py $(RELEASE_1_3_BUILD)/$(SLICE_LEVEL)/abstract/cpe_slice.lef $(DROP_IN)/cpe_slice.lef \
+	  --note "Signal pins of release 1.3's slice LEF, written by make drop-in."
 
 # IR DROP
 # Each level's static drop against its share, and their sum against the

@@ -79,20 +79,25 @@ tapcell -distance 25 \
 
 # PINS
 # Every port is on the east edge, which faces the pool in all four
-# placements.
+# placements. A later release of the same slice takes the pins of the
+# released layout (fixed_pins_lef), so that the top sees the same slice.
 proc east_span {low high} {
   global die_height
   return right:[format %.2f [expr {$low * $die_height}]]-[format %.2f [expr {$high * $die_height}]]
 }
-set assigned {}
-foreach {pattern low high} $pin_groups {
-  set names [port_names $pattern]
-  set_io_pin_constraint -pin_names $names -region [east_span $low $high]
-  lappend assigned {*}$names
+if {[info exists fixed_pins_lef]} {
+  place_pins_from_lef $fixed_pins_lef
+} else {
+  set assigned {}
+  foreach {pattern low high} $pin_groups {
+    set names [port_names $pattern]
+    set_io_pin_constraint -pin_names $names -region [east_span $low $high]
+    lappend assigned {*}$names
+  }
+  set names [lmap name [port_names *] {if {$name in $assigned} continue; set name}]
+  set_io_pin_constraint -pin_names $names -region [east_span {*}$other_pins]
+  place_pins -hor_layers $pin_layer -ver_layers $supply_layer
 }
-set names [lmap name [port_names *] {if {$name in $assigned} continue; set name}]
-set_io_pin_constraint -pin_names $names -region [east_span {*}$other_pins]
-place_pins -hor_layers $pin_layer -ver_layers $supply_layer
 
 # SCAN FLOPS
 set swapped [swap_scan_flops scan_en]
