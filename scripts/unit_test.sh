@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-  echo "usage: scripts/unit_test.sh UNIT [PATCH]" >&2
+  echo "usage: [UNIT_DESIGN=designs/NAME.json] scripts/unit_test.sh UNIT [PATCH]" >&2
   exit 2
 fi
 unit=$1
@@ -24,9 +24,32 @@ mkdir -p "$out"
 
 # FILES
 # The design's files and the cell models, then the unit's testbench, whose
-# top module is tb. Only what tb instantiates is elaborated.
+# top module is tb. Only what tb instantiates is elaborated. A test of the
+# whole block names in UNIT_DESIGN the design description it runs on (the
+# patched copy's, say), and then takes the description's bench files, all
+# but the one with the bench's own top module, and its clock period.
 source scripts/sim_sources.sh
-write_file_list designs/tinos_cpe.json "$out/files.f" "$bench"
+design=${UNIT_DESIGN:-designs/tinos_cpe.json}
+if [ ! -f "$design" ]; then
+  echo "unit_test: no design description $design" >&2
+  exit 2
+fi
+plusargs=()
+if [ -n "${UNIT_DESIGN:-}" ]; then
+  bench_list=$(python3 - "$design" <<'PYTHON'
+import json, re, sys
+design = json.load(open(sys.argv[1]))
+top = re.compile(r"^\s*module\s+%s\b" % re.escape(design["bench"]["top"]), re.M)
+print(" ".join(f for f in design["bench"]["files"] if not top.search(open(f).read())))
+PYTHON
+  )
+  read -r -a bench_files <<< "$bench_list"
+  write_file_list "$design" "$out/files.f" "${bench_files[@]}" "$bench"
+  period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+  plusargs+=("+period_ns=$period")
+else
+  write_file_list "$design" "$out/files.f" "$bench"
+fi
 
 # A case from tests/cases replaces the unit's RTL file by its patched copy.
 if [ -n "$case_patch" ]; then
@@ -34,15 +57,19 @@ if [ -n "$case_patch" ]; then
 fi
 
 # BUILD
-verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb -Mdir "$out/obj" -o tb -f "$out/files.f" > "$out/build.log" 2>&1 \
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb -Mdir "$out/obj" -o tb -Itests/units -f "$out/files.f" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "unit_test: $unit did not build, see $out/build.log" >&2; exit 1; }
 
 # SIMULATION
 # The simulator's summary would follow the verdict, so it is turned off.
+# A run that outlasts UNIT_SECONDS is stopped and fails.
 log=$out/$unit.log
 status=0
-"$out/obj/tb" +verilator+quiet > "$log" 2>&1 || status=$?
+timeout "${UNIT_SECONDS:-900}" "$out/obj/tb" +verilator+quiet "${plusargs[@]}" > "$log" 2>&1 || status=$?
+if [ "$status" -eq 124 ]; then
+  echo "unit_test: $unit stopped after ${UNIT_SECONDS:-900} s" >&2
+fi
 
 # VERDICT
 grep -E '^(mismatch|UNIT)' "$log" || true
