@@ -32,6 +32,7 @@ module slice_admit_miter
   localparam int ENTRIES = ADMIT_ENTRIES;
   localparam logic [1:0] ENTRY_FREE = 2'd0;
   localparam logic [1:0] ENTRY_REQUESTED = 2'd2;
+  localparam logic [2:0] URGENT_REFUSALS = 3'd4;
 
   // OUTPUTS OF BOTH COPIES
   // Index 0 is the RTL, index 1 the mutant.
@@ -170,6 +171,15 @@ module slice_admit_miter
     end
   end
 
+  // REFUSAL COUNT OF A PUSH
+  // The pipeline carries back the count that the unit sent with an internal
+  // event, and zero with any other step.
+  always_comb begin
+    if (reset_done && push_valid) begin
+      assume (push_refusals <= URGENT_REFUSALS);
+    end
+  end
+
   // EQUAL OUTPUTS
   always_comb begin
     same_open: assert (open[0] == open[1]);
@@ -224,6 +234,42 @@ module slice_admit_miter
   for (genvar k = 0; k < OPS; k++) begin : g_same_op
     always_comb begin
       same_deferred_refusals: assert (rtl.deferred_refusals[k] == mutant.deferred_refusals[k]);
+    end
+  end
+
+  // REFUSAL COUNTS AT MOST URGENT
+  // Stated for the RTL copy only, and only where a count is read. The counts
+  // kept for operations that are not deferred are never reset, and a mutant
+  // of the reset value gives free entries a count above the mark.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry_bound
+    always_comb begin
+      if (reset_done && rtl.entry_state[i] != ENTRY_FREE) begin
+        entry_refusals_bound: assert (rtl.entry_refusals[i] <= URGENT_REFUSALS);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < OPS; k++) begin : g_deferred_bound
+    always_comb begin
+      if (reset_done && rtl.deferred[k]) begin
+        deferred_refusals_bound: assert (rtl.deferred_refusals[k] <= URGENT_REFUSALS);
+      end
+    end
+  end
+
+  // An inject with an empty vector, which a step deferred twice would give,
+  // sends operation 0 with whatever count it last kept. The block defers a
+  // step only once, so the bound is asserted for an operation taken from
+  // the vector.
+  logic pick_in_vector;
+
+  always_ff @(posedge clk) begin
+    pick_in_vector <= rtl.deferred[rtl.deferred_pick];
+  end
+
+  always_comb begin
+    if (reset_done && internal_valid[0] && pick_in_vector) begin
+      internal_refusals_bound: assert (internal_refusals[0] <= URGENT_REFUSALS);
     end
   end
 
