@@ -5,8 +5,8 @@ EQCHECK ?= eqcheck
 
 SIGNOFF_SDC_DIR := /opt/signoff
 SYNTH_SCRIPT := tools/synth.tcl
-# The netlist change of a functional ECO is read by the ECO's stages alone,
-# so it is kept out of the hooks that every stage hashes.
+# The netlist change of release 1.1's functional ECO, which builds at commit
+# 342a2ee, is kept out of the hooks that every stage hashes.
 ECO_HOOK_FILES := tools/hooks/netlist_change.tcl
 FLOW_HOOK_FILES := $(filter-out $(ECO_HOOK_FILES),$(wildcard tools/hooks/*.tcl))
 EQUIVALENCE_FILES := tools/equivalence.yaml tools/equivalence.sh
