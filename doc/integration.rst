@@ -9,9 +9,13 @@ the run that measured them (see ``runs/``).
 Hand-off views
 --------------
 
-``make handoff`` writes them under ``build/handoff``, one folder a level,
-from the committed sources. A rebuild from a clean clone gave the same files
-byte for byte (run R20).
+``make handoff`` writes the views of release 1.4 under
+``build/handoff/release_1_4``, one folder a level (``tinos_cpe/`` and
+``cpe_slice/``), from the committed sources. The views of releases 1.0 to
+1.3 have the same files and are written by ``make handoff`` at commit
+342a2ee (sections Release 1.1, Release 1.2 and Release 1.3). A rebuild from
+a clean clone gave the same files byte for byte (run R20 for release 1.0,
+R32 for release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +55,7 @@ memory provider, and their timing rests on typical-only views derated by
 Hand-off tables
 ---------------
 
-``make handoff`` writes these beside the level folders. Each script reads
+``make handoff`` writes these beside the level folders of release 1.4. Each script reads
 the final databases, netlists and constraints as the flow does and copies
 no figure by hand. The scripts marked as checks exit 1, and stop ``make``,
 on a disagreement (bad inputs in ``tests/cases``). Their logs are in
@@ -127,8 +131,8 @@ Release 1.1
 
 Release 1.1 adds the register ``PEAK_SHARED`` at 0x206 (interface note,
 sections Buffer pool and Register map) by an ECO on release 1.0's routed top
-(specification, section Release 1.1 by ECO). ``make handoff`` writes it under
-``build/handoff/release_1_1``: ``tinos_cpe/`` from the ECO's top, with the
+(specification, section Release 1.1 by ECO). ``make handoff`` at commit
+342a2ee writes it under ``build/handoff/release_1_1``: ``tinos_cpe/`` from the ECO's top, with the
 same files as release 1.0's top folder, ``cpe_slice/`` copied from release
 1.0, and ``scan_chains.tsv`` and ``scan_flops.tsv`` with the new flops. What
 changed against release 1.0, on the layouts of run R29:
@@ -178,8 +182,8 @@ Release 1.2 is release 1.1's function closed at a core clock of 1,000 ps
 (specification, section The 1 GHz grade). It is a full build of both levels
 from release 1.1's sources, not an ECO, so every layout file is new, while
 the outline and the pins are release 1.1's and the chip can take either
-grade without a change to its floorplan. ``make handoff`` writes it under
-``build/handoff/release_1_2``: ``tinos_cpe/`` and ``cpe_slice/`` with the
+grade without a change to its floorplan. ``make handoff`` at commit 342a2ee
+writes it under ``build/handoff/release_1_2``: ``tinos_cpe/`` and ``cpe_slice/`` with the
 same files as release 1.1's folders, and the chain map, flop list and
 hand-off tables beside them. What differs from release 1.1, on the layouts
 of run R30:
@@ -248,7 +252,8 @@ Release 1.3 is release 1.2 with spare cells in both levels (specification,
 section Spare cells (release 1.3)). It is a full build of both levels from
 the grade's sources, constraints and settings, so every layout file is new,
 while the outline, the pins and the slice interface are release 1.2's.
-``make handoff`` writes it under ``build/handoff/release_1_3``, with the
+``make handoff`` at commit 342a2ee writes it under
+``build/handoff/release_1_3``, with the
 same files as release 1.2's folders and a spare cell map of each level. What
 differs from release 1.2, on the layouts of run R31:
 
@@ -305,6 +310,74 @@ of the level, ``base_layers`` (the same cells in the same places, fill
 included), ``ports``, ``pins``, ``pin_order`` and ``outline``, with the
 changed layers named under ``layers``. A change in a slice is made once and
 placed four times, and needs the slice's timing views written again.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with three mends, built anew at both levels from
+the mended sources and constraints with release 1.3's settings, outline and
+pins. Only release 1.4 carries the mends; releases 1.0 to 1.3 keep the
+faults below, and a chip on one of them should move to release 1.4 (the 1
+GHz grade) or keep to the rules that avoid them.
+
+- The starvation reservation is released when its holder's shared part no
+  longer fits with nothing else held (interface note, section Buffer pool).
+  In releases 1.0 to 1.3 a holder whose shared part grows past ``W_eff``
+  after it took the reservation (a parity drop, a lowered ``WATERMARK`` or
+  floor, or floor grants of its own communicator) keeps it, and every shared
+  grant of the block stops until configuration lifts ``W_eff`` back over the
+  holder's shared part or a core reset.
+- Each slice sends frees against eight credits, and the pool queues eight
+  frees a slice (specification, section Frees), so that one slice can send a
+  free every cycle. Releases 1.0 to 1.3 have four, and a burst of completions
+  with buffers holds a slice's event queue back.
+- The test flag is a constant only in ``mbist`` (specification, section
+  Modes). The ``func`` constraints of the hand-off time the paths from its
+  registers, which the constraints of releases 1.0 to 1.3 held constant in
+  ``func`` too; on release 1.3's slice one of those paths, never timed, had
+  -3.6 ps in ``func`` at SS.
+
+One slice alone still falls short of one event a cycle in a few windows
+under bursts of completions; the README lists this miss with its figure.
+What differs from release 1.3, on the layouts of run R32:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - change from release 1.3
+   * - ``tinos_cpe.lef``, ``cpe_slice.lef``
+     - none: byte for byte the same files, since each level places its
+       signal pins from release 1.3's LEF (``flow/drop_in``)
+   * - ``tinos_cpe.gds``, ``cpe_slice.gds``
+     - new layouts inside the same outlines, with the same 51 and 20 spare
+       groups, on release 1.3's grid
+   * - ``tinos_cpe.v``, ``cpe_slice.v``
+     - new netlists of the same modules and ports; the top holds 63,015
+       cells against 59,691 (the pool's free queues are twice as deep), the
+       slice 16,441 against 16,816, spares included in both
+   * - ``*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``, ``*.spef``
+     - written from the new layouts, with the same pins
+   * - ``constraints/``
+     - the ``func`` mode files time the test flag, and ``mbist`` holds it
+       at 1 as before; ``mean_arrival.tcl`` names the new layouts'
+       reference registers
+   * - ``scan_chains.tsv``, ``scan_flops.tsv``
+     - the same 37 chains on the same pins, 721 to 767 flops long; no spare
+       flop is on a chain
+   * - ``spare_cells_tinos_cpe.tsv``, ``spare_cells_cpe_slice.tsv``
+     - new maps of the new layouts, in the same format
+
+The sign-off configurations of both levels hold ports, pins, pin order and
+outline frozen against release 1.3's final layouts, through the reference
+DEFs in ``flow/drop_in``. For the chip, release 1.4 needs what release 1.3
+needs, but for the IR share: the block takes 1.504% of ``VDD`` and 1.507%
+of ``VSS`` by the IR budget (slice and top added), which leaves the chip's
+grid and bumps 1.496% and 1.493%. Its power at TT with the workload's
+activity is 188.2 mW (sign-off, R32). A metal-only
+change starts from release 1.4's spare cell maps and routed databases, as
+section Release 1.3 describes for that release.
 
 What the chip must give the block
 ---------------------------------
@@ -504,6 +577,8 @@ Test
 Open items
 ----------
 
-Release 1.0 is signed off at both levels (run R28). Release 1.1 is signed
-off as the README states, with its run. The README lists what the checks
-leave out.
+Release 1.0 is signed off at both levels (run R28). Releases 1.1 to 1.3
+are signed off as the README states, with their runs. Release 1.4 gives
+SIGNOFF PASS at both levels (run R32) and passes every check of the
+project's own but one, one slice's rate under bursts of completions, which
+stands in ``signoff/pending``. The README lists what the checks leave out.

@@ -1698,6 +1698,13 @@ cycles.
        edge of ``bist_done``
      - 20,000 at most
 
+The bench prints each rate to three decimals and sign-off judges the
+printed figure, so a ``slice_events_per_cycle`` of 0.9995 passes as 1.000.
+The project's own port test ``make unit-slice-rate`` runs one slice alone
+with every completion 5 to 30 cycles after its descriptor, which gives
+bursts of completions, over 40 seeds, and compares the events taken in each
+window with its cycles exactly.
+
 The two pool figures come from a second phase of the workload run, with steps
 of three and four buffers and of one to four at random. Its counters are
 cleared by configuration writes and read 3,000 cycles later. A third phase

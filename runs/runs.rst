@@ -663,3 +663,25 @@ area for a synthesis run.
      - 0
      - 9,247.2
      - ``r31_release_1_3_spares.rst``
+   * - R32
+     - ``cpe_slice_1g_spares``
+     - release 1.4's slice, the mends, release 1.3's pins, sign-off with
+       the release bars, PASS
+     - 102.1
+     - 0
+     - 1.8
+     - 0 (6)
+     - 0
+     - 2,581.1
+     - ``r32_release_1_4_mends.rst``
+   * - R32
+     - ``tinos_cpe_1g_spares``
+     - release 1.4's top, the mends, release 1.3's pins, sign-off with the
+       release bars, PASS
+     - 46.4
+     - 0
+     - 8.1
+     - 0 (6)
+     - 0
+     - 9,799.9
+     - ``r32_release_1_4_mends.rst``
