@@ -396,17 +396,18 @@ $(eval $(call landing_stages,$(SLICE_LEVEL)))
 ci-flow: $(BUILD)/$(SLICE_LEVEL)/equivalence.stamp
 
 # Sign-off's own landing checks at each level: the locked limits, the
-# design description, the bench, coverage and mutants, then the constraints
-# and taps of the placed slice. The two levels run side by side, each in a
-# folder of its own.
+# design description, the bench, coverage and mutants, then the early run
+# on the placed slice and on the top's synthesized netlist. The two levels
+# run side by side, each in a folder of its own.
 CI_DIR := $(BUILD)/ci
 
 ci-signoff-$(SLICE_LEVEL): $(BUILD)/$(SLICE_LEVEL)/5_scan.stamp $(ECO_SRC)/.done
 	signoff run signoff/$(SLICE_LEVEL).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(SLICE_LEVEL)
 	signoff run signoff/$(SLICE_LEVEL).toml --early $(BUILD)/$(SLICE_LEVEL)/5_scan.def --out $(CI_DIR)/$(SLICE_LEVEL).early
 
-ci-signoff-$(TOP_LEVEL): $(ECO_SRC)/.done
+ci-signoff-$(TOP_LEVEL): $(BUILD)/$(TOP_LEVEL)/1_synth.stamp $(ECO_SRC)/.done
 	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$(TOP_LEVEL)
+	signoff run signoff/$(TOP_LEVEL).toml --early $(BUILD)/$(TOP_LEVEL)/synth.v --out $(CI_DIR)/$(TOP_LEVEL).early
 
 ci-signoff:
 	$(MAKE) -j2 ci-signoff-$(SLICE_LEVEL) ci-signoff-$(TOP_LEVEL)
