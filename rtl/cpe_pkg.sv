@@ -16,7 +16,7 @@ package cpe_pkg;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // SLICE LINK CREDITS
-  localparam int FREE_CREDITS = 8;             // above the five-cycle round trip of a free
+  localparam int FREE_CREDITS = 8;             // above the six-cycle round trip of a free
   localparam int DESC_CREDITS = 4;
 
   // EVENT TYPES

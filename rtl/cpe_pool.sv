@@ -136,8 +136,12 @@ module cpe_pool
   logic                    reserve_valid;
   logic [1:0]              reserve_slice;
   logic [2:0]              reserve_tag;
+  logic [7:0]              reserve_comm;
   logic                    reserve_take;
   logic                    reserve_release;
+  logic [2:0]              full_floor_part;      // floor part with none of the floor held
+  logic                    holder_fits;
+  logic                    holder_comm;
 
   // REGISTER ACCESS
   logic [11:0]             new_value;
@@ -432,10 +436,11 @@ module cpe_pool
   assign whole_floor = floor_part == decide_count;
   assign at_hand = occupancy >= {2'b00, decide_count};
   assign holder = reserve_valid && (reserve_slice == decide_slice) && (reserve_tag == decide_tag);
+  assign holder_comm = reserve_valid && (reserve_comm == decide_comm);
   assign granted = decide_alloc
                    && at_hand
                    && fits_with_floor[floor_part]
-                   && (whole_floor || !reserve_valid || holder);
+                   && (holder || !reserve_valid || (whole_floor && !holder_comm));
   assign shared_short = !whole_floor && !fits_with_floor[floor_part];
 
   always_comb begin
@@ -466,7 +471,7 @@ module cpe_pool
           grant_status[s] <= GRANT_BUSY;
         end else if (granted) begin
           grant_status[s] <= GRANT_OK;
-        end else if ((holder && reservable[floor_part]) || reserve_take) begin
+        end else if ((holder && holder_fits) || reserve_take) begin
           grant_status[s] <= GRANT_HOLDER;
         end else begin
           grant_status[s] <= GRANT_REFUSED;
@@ -484,21 +489,28 @@ module cpe_pool
   end
 
   // STARVATION RESERVATION
-  // The holder gives the reservation up when it is granted, and also when its
-  // shared part no longer fits with nothing else held: W_eff can shrink under
-  // it, and its own floor part can shrink, so it could never be granted.
+  // While the reservation is held, S and the floor-held count of the
+  // holder's communicator can only fall, since no other request of that
+  // communicator is granted. The holder keeps it while its shared part with
+  // its whole floor free fits with nothing else held, and gives it up on a
+  // grant or when a parity drop, a lowered watermark or a lowered floor
+  // leaves that part over W_eff, which it could then never meet.
+  assign full_floor_part = (floor_value >= 12'(decide_count)) ? decide_count : floor_value[2:0];
+  assign holder_fits = alone_fits[3'(decide_count - full_floor_part)];
   assign reserve_take = decide_alloc && decide_urgent && !reserve_valid && shared_short && reservable[floor_part];
-  assign reserve_release = decide_alloc && holder && (granted || !reservable[floor_part]);
+  assign reserve_release = decide_alloc && holder && (granted || !holder_fits);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve_valid <= 1'b0;
       reserve_slice <= '0;
       reserve_tag <= '0;
+      reserve_comm <= '0;
     end else if (reserve_take) begin
       reserve_valid <= 1'b1;
       reserve_slice <= decide_slice;
       reserve_tag <= decide_tag;
+      reserve_comm <= decide_comm;
     end else if (reserve_release) begin
       reserve_valid <= 1'b0;
     end
