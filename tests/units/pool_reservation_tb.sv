@@ -14,6 +14,11 @@ package pool_reservation_pkg;
   localparam int LATENCY_MARGIN = 4;       // a lost arbitration adds 7 to the uncontended 6
   localparam int WATCH_CYCLES = 3000;      // below the bench's watchdog
   localparam int REGAIN_LIMIT = 300;       // holder granted once it fits again
+  localparam int HELD_BACK_CYCLES = 500;
+  localparam int LONG_HOLD_CYCLES = 300;   // shared steps held beside the urgent holder
+  localparam int HOLDER_GRANT_LIMIT = 2000;
+  localparam int STREAM_STEP = 60;         // one buffer, slice 3
+  localparam int STREAM_OPS = 2;
 
   class reservation_bench extends cpe_unit_bench;
     longint descriptor_cycles;             // beat to descriptor, step without buffers
@@ -192,6 +197,48 @@ package pool_reservation_pkg;
         unit_fail($sformatf("%s: holder not granted within %0d cycles after %s", case_name, REGAIN_LIMIT, change));
     endtask
 
+    // The holder stays on slice 1 while its communicator is steered elsewhere
+    function bit holder_issued();
+      return model.ops[1][0].issued;
+    endfunction
+
+    // Waits for the holder's grant. Steps first_op to last_op of the slice
+    // that are still waiting must not be granted before it.
+    task holder_first(int slice, int first_op, int last_op, string rival, int limit, string change);
+      int waited;
+      bit passed[OPS];
+      waited = 0;
+      for (int op = first_op; op <= last_op; op++)
+        passed[op] = model.ops[slice][op].issued;
+      while (!holder_issued() && waited < limit) begin
+        tick(1);
+        waited++;
+        for (int op = first_op; op <= last_op; op++)
+          if (!passed[op] && model.ops[slice][op].issued && !holder_issued()) begin
+            unit_fail($sformatf("%s: %s op %0d granted while the holder waits", case_name, rival, op));
+            passed[op] = 1;
+          end
+      end
+      if (holder_issued())
+        note($sformatf("%s: holder granted at cycle %0d, %0d cycles after %s", case_name, cycle, waited, change));
+      else
+        unit_fail($sformatf("%s: holder not granted within %0d cycles after %s", case_name, limit, change));
+    endtask
+
+    task step_follows(int slice, int op, string what);
+      int waited;
+      waited = 0;
+      while (!model.ops[slice][op].issued && waited < REGAIN_LIMIT) begin
+        tick(1);
+        waited++;
+      end
+      if (model.ops[slice][op].issued)
+        note($sformatf("%s: %s op %0d granted %0d cycles after the holder", case_name, what, op, waited));
+      else
+        unit_fail($sformatf("%s: %s op %0d not granted within %0d cycles after the holder", case_name, what, op,
+                            REGAIN_LIMIT));
+    endtask
+
     // CASES
     // A parity drop shrinks W_eff below the holder's shared part while it
     // holds the reservation. Floors fill the bound, so W cannot be raised.
@@ -329,13 +376,13 @@ package pool_reservation_pkg;
       close_case();
     endtask
 
-    // Floor part of the holder used up by floor-only steps of its own communicator
-    task case_floor_used();
-      int latency;
-      open_case("holder's floor used by its own communicator");
+    // Floor-only steps of the holder's communicator while it holds
+    task case_floor_held_back();
+      bit [63:0] data;
+      bit early[3];
+      open_case("floor steps of the holder's communicator held back");
       steer(HOLDER, 1);
       steer(OTHER, 2);
-      steer(PROBE, 3);
       await_all();
       write_entries();
       write_expect(WATERMARK, 3, DONE);
@@ -349,21 +396,109 @@ package pool_reservation_pkg;
       start_step(HOLDER, 0, FOUR_BUFFERS, 1);
       await_urgent(HOLDER);
 
-      // three single buffers from the floor raise Hf[40] to 3
-      for (int op = 1; op <= 3; op++)
+      // two single buffers that the floor alone would meet
+      for (int op = 1; op <= 2; op++)
         start_step(HOLDER, op, ONE_BUFFER, 1);
-      for (int op = 1; op <= 3; op++)
-        wait_issued(1, op, 2000, "floor-only step of the holder's communicator");
-      read_expect(FLOOR_HELD_BASE + HOLDER, 3, "FLOOR_HELD[40]");
-      void'(release_op(2, 0));
-      void'(release_op(2, 1));
-      await_frees();
-      timed_step(PROBE, 0, latency);
-      watch_step(PROBE, 0);
-      holder_waits("with its floor used");
-      for (int op = 1; op <= 3; op++)
-        void'(release_op(1, op));
-      holder_granted("the floor-only steps were freed");
+      tick(HELD_BACK_CYCLES);
+      for (int op = 1; op <= 2; op++) begin
+        early[op] = issued(HOLDER, op);
+        if (early[op])
+          unit_fail($sformatf("%s: floor-only step op %0d granted while the holder waits", case_name, op));
+      end
+      cfg_read(FLOOR_HELD_BASE + HOLDER, data);
+      if (data != 0)
+        unit_fail($sformatf("%s: FLOOR_HELD[40] reads %0d while the holder waits, expected 0", case_name, data));
+
+      // S drains and the holder goes first
+      for (int op = 0; op < 3; op++)
+        void'(release_op(2, op));
+      holder_first(1, 1, 2, "floor-only step", REGAIN_LIMIT, "the shared steps were freed");
+      for (int op = 1; op <= 2; op++)
+        if (!early[op])
+          step_follows(1, op, "floor-only step");
+      close_case();
+    endtask
+
+    // Four-buffer holder at F = 1 and W = 3 beside single buffers of its own
+    // communicator from another slice. The communicator is steered to slice 1
+    // for the holder's START and completion and to slice 3 for the stream, and
+    // it is moved only while none of its events is in flight.
+    task case_own_floor_in_use();
+      int stream_grants;
+      open_case("holder's own floor in use");
+      steer(HOLDER, 1);
+      steer(OTHER, 2);
+      steer(PROBE, 0);
+      await_all();
+      write_entries();
+      write_expect(WATERMARK, 3, DONE);
+      write_expect(FLOOR_BASE + HOLDER, 1, DONE);
+      clear_programs();
+      foreach (traffic_comms[s]) begin
+        traffic_comms[s].clear();
+        traffic_ops(s, 0);
+      end
+      add_program(3, STREAM_STEP, 1, 0, 0, 1, 1);
+      traffic_comms[3].push_back(HOLDER);
+      await_all();
+
+      // C keeps S at 3
+      for (int op = 0; op < 3; op++)
+        start_step(OTHER, op, ONE_BUFFER, 1);
+      for (int op = 0; op < 3; op++)
+        wait_issued(2, op, FLOOR_GRANT_LIMIT, "C, one buffer");
+
+      // H on slice 1, then the stream on slice 3
+      start_step(HOLDER, 0, FOUR_BUFFERS, 1);
+      while (!model.ops[1][0].active)
+        tick(1);
+      steer(HOLDER, 3);
+      await_all();
+      traffic_ops(3, STREAM_OPS);
+      completion_low = 5;
+      completion_high = 30;
+      traffic_on = 1;
+      await_urgent(HOLDER);
+
+      // neither E nor the stream passes the holder
+      log_issues = 1;
+      issue_order.delete();
+      start_step(PROBE, 0, ONE_BUFFER, 1);
+      tick(LONG_HOLD_CYCLES);
+      for (int op = 0; op < 3; op++)
+        void'(release_op(2, op));
+      holder_first(0, 0, 0, "shared step of communicator 42", HOLDER_GRANT_LIMIT, "the shared steps were freed");
+      stream_grants = 0;
+      foreach (issue_order[i])
+        if (issue_order[i] / OPS == 3)
+          stream_grants++;
+      log_issues = 0;
+      note($sformatf("%s: %0d single buffers of communicator 40 granted from the start of E to the holder's grant",
+                     case_name, stream_grants));
+      if (stream_grants > 0)
+        unit_fail($sformatf("%s: %0d single buffers of communicator 40 granted while the holder waits", case_name,
+                            stream_grants));
+
+      // stream stopped, the holder freed on slice 1, then the last single buffer on slice 3
+      traffic_on = 0;
+      while (!sources_empty() || dma_due.size() > 0)
+        tick(1);
+      for (int op = 0; op < STREAM_OPS; op++)
+        hold_op[3][op] = 1;
+      steer(HOLDER, 1);
+      await_all();
+      void'(release_op(1, 0));
+      wait_idle(1, 0, 1000);
+      for (int op = 0; op < STREAM_OPS; op++)
+        if (!model.idle(3, op))
+          wait_issued(3, op, FLOOR_GRANT_LIMIT, "single buffer after the holder was freed");
+      steer(HOLDER, 3);
+      await_all();
+      for (int op = 0; op < STREAM_OPS; op++)
+        if (release_op(3, op))
+          wait_idle(3, op, 1000);
+      completion_low = 1;
+      completion_high = 20;
       close_case();
     endtask
 
@@ -437,7 +572,8 @@ package pool_reservation_pkg;
       case_parity_drop();
       case_watermark();
       case_floor_lowered();
-      case_floor_used();
+      case_floor_held_back();
+      case_own_floor_in_use();
       case_single_buffers();
       case_too_large();
       $display("worst grant latency beside a refused request: %0d cycles (bound %0d)", worst_latency,
