@@ -14,9 +14,9 @@ by the bench, by reading its limits and by the ECO's hold comparison. Items
 26 to 29 were found by the grade's builds and checks (run record R30). Items
 30 to 33 are the findings of the review of the plan for release 1.3's spare
 cells, and items 34 to 37 were found by its builds and checks (run record
-R31). Later
-work that changes the architecture is reviewed in the same way and added to
-this table.
+R31). Items 38 and 39 are the findings of the review of release 1.4's mends,
+on a bench of the pool alone (run record R32). Later work that changes the
+architecture is reviewed in the same way and added to this table.
 
 The names are those of the specification (Tinos-CPE specification). Each run
 is a run of the self-checking top-level testbench. The results are those of
@@ -246,7 +246,7 @@ Verilator and in the four-state simulator.
      - None needed for margin: the block's worst hold slack is unchanged.
        ``make eco-hold`` lists such endpoints apart and fails on any other
        that loses slack.
-     - ``make eco-hold`` on release 1.1's top
+     - ``make eco-hold`` on release 1.1's top, at commit 342a2ee
      - pass, up to 0.69 ps at neighbours, none elsewhere
    * - 21
      - The project's IR budget read the top at 1.320% on ``VDD`` in release
@@ -258,7 +258,8 @@ Verilator and in the four-state simulator.
        accounting logic between the ledger columns, not over the free-list
        macros, whose own straps reach no M9 pin. The shares stay as they
        are.
-     - IR budget of the grade (``make checks-1g``)
+     - IR budget of the grade (``make checks-1g`` at commit 342a2ee,
+       ``make checks`` for release 1.4)
      - pass, top 1.082% and 0.935% (``VDD``, ``VSS``), 1.474% and 1.396%
        with the slice
    * - 22
@@ -394,7 +395,8 @@ Verilator and in the four-state simulator.
      - minor
      - The check takes the spares' name pattern, leaves those flops out of
        the count and fails if one of them is on a chain.
-     - ``make checks-spares``, and ``scan_shift/spare_on_chain.v``
+     - ``make checks-spares`` at commit 342a2ee and ``make checks`` for
+       release 1.4, and ``scan_shift/spare_on_chain.v``
      - pass; the bad input fails
    * - 35
      - The slice's starting utilization was read from the floorplan, which
@@ -428,6 +430,34 @@ Verilator and in the four-state simulator.
        the rule.
      - floorplan check of release 1.3's top
      - pass, 19.52 um
+   * - 38
+     - Releasing the reservation whenever a decision of the holder finds
+       ``s > W_eff`` with that decision's floor part starves a legal
+       request. With ``F[c]`` = 1 and ``W`` = 3, a four-buffer holder of
+       communicator ``c`` loses the reservation each time a one-buffer floor
+       step of ``c`` holds the floor, other shared steps refill ``S`` while
+       it is free, and the holder is never granted in 40,000 cycles (600
+       takes, 599 releases), where release 1.3's pool granted it 78 times.
+     - major
+     - The holder keeps the reservation while its shared part with its whole
+       floor free, ``n - min(n, F[c])``, fits with nothing else held, and
+       gives it up on a grant or when a parity drop, a lowered ``W`` or a
+       lowered floor leaves that part over ``W_eff``. While it is held no
+       other request of ``c`` is granted, so ``S`` and ``Hf[c]`` only fall.
+     - ``make unit-reservation``, cases holder's own floor in use and floor
+       steps of the holder's communicator held back
+     - pass; with the holder's communicator not held back, the floor steps
+       of ``c`` pass the holder and both cases fail
+   * - 39
+     - A free credit is spent again six cycles after its free was sent, not
+       five: the pool's queue slot is a register of the loop too. Eight
+       credits still cover it, with two to spare.
+     - minor
+     - The specification and the package's comment say six cycles.
+     - ``make unit-slice-rate`` (the frees of one slice), seed 11 watched
+       cycle by cycle
+     - the one cycle that seed 11 loses goes to a deferred step, none to
+       the free queue
 
 The review also recomputed these budgets and found them to hold: slice area
 at 54%, the 5:1 outline, the slice pins on one 88 um edge of M4, the M6 tracks

@@ -320,13 +320,15 @@ pins. Only release 1.4 carries the mends; releases 1.0 to 1.3 keep the
 faults below, and a chip on one of them should move to release 1.4 (the 1
 GHz grade) or keep to the rules that avoid them.
 
-- The starvation reservation is released when its holder's shared part no
-  longer fits with nothing else held (interface note, section Buffer pool).
-  In releases 1.0 to 1.3 a holder whose shared part grows past ``W_eff``
-  after it took the reservation (a parity drop, a lowered ``WATERMARK`` or
-  floor, or floor grants of its own communicator) keeps it, and every shared
-  grant of the block stops until configuration lifts ``W_eff`` back over the
-  holder's shared part or a core reset.
+- The starvation reservation is released when its holder's shared part,
+  with its whole floor free, no longer fits with nothing else held, and no
+  other request of the holder's communicator is granted while it is held
+  (interface note, section Buffer pool). In releases 1.0 to 1.3 a holder
+  whose shared part grows past ``W_eff`` after it took the reservation (a
+  parity drop, a lowered ``WATERMARK`` or floor, or floor grants of its own
+  communicator) keeps it, and every shared grant of the block stops until
+  configuration lifts ``W_eff`` back over the holder's shared part or a
+  core reset.
 - Each slice sends frees against eight credits, and the pool queues eight
   frees a slice (specification, section Frees), so that one slice can send a
   free every cycle. Releases 1.0 to 1.3 have four, and a burst of completions

@@ -375,13 +375,14 @@ capacity takes the pool's single reservation when it is free and its shared
 part could be granted with nothing else held (``s <= W_eff``). A request whose
 shared part exceeds ``W_eff`` is refused until ``W_eff`` reaches its shared part
 (configuration raises ``W`` or lowers a floor). While the reservation is held,
-only the holder and requests met wholly from their floor (``s = 0``) are
-granted. The reservation is released when the pool decides a request of the
-holder and either grants it or finds its shared part over ``W_eff``, which a
-parity drop, a lowered ``W`` or floor, or floor grants of the holder's own
-communicator can cause. The refusal that takes the reservation, and every
-later refusal of the holder while its shared part is at most ``W_eff``, is
-answered with status 3.
+only the holder and the requests of other communicators met wholly from
+their floor (``s = 0``) are granted, and no other request of the holder's
+communicator. The reservation is released when the pool decides a request of
+the holder and either grants it or finds that its shared part with its whole
+floor free, ``n - min(n, F[c])``, exceeds ``W_eff``, which a parity drop, a
+lowered ``W`` or a lowered floor can cause. The refusal that takes the
+reservation, and every later refusal of the holder that keeps it, is answered
+with status 3.
 
 While any step of a slice waits in its deferred vector, the holder is the only
 step refused for resources that keeps its admission entry. Every other such
@@ -635,8 +636,9 @@ once across the slices and the pool. A start during a core reset or its
 initialization waits until the initialization ends. A start while a run is in
 progress is ignored. A core reset ends a run and clears its result. The run
 overwrites every macro, so from its start ``evt_ready`` and ``desc_valid``
-stay low until the next core reset. ``bist_done`` falls within a few ``tck`` cycles of a new start
-and rises when the run ends. A set bit of ``bist_fail`` marks a failing macro:
+stay low until the next core reset. ``bist_done`` falls within a few ``tck``
+cycles of a new start and rises when the run ends. A set bit of ``bist_fail``
+marks a failing macro:
 
 .. list-table::
    :header-rows: 1

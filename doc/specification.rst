@@ -302,10 +302,10 @@ three events apart.
 
 A valid completion of a step with buffers passes its handles and labels to
 the free queue of the slice (``slice_free``, four entries), which sends them
-to the pool against eight free credits. A credit can be spent again five
+to the pool against eight free credits. A credit can be spent again six
 cycles after its free was sent (the slice's output register, the pool's entry
-register, its credit register, the slice's input register and the count),
-later when the pool takes other slices' frees first. Eight credits therefore
+register and queue slot, its credit register, the slice's input register and
+the count), later when the pool takes other slices' frees first. Eight credits therefore
 let one slice send a free every cycle, so a burst of completions with buffers
 does not fill the slice's queue and hold the event queue back.
 
@@ -482,16 +482,20 @@ A request for several shared buffers can otherwise be refused for ever while
 one-buffer requests take each buffer as it is freed. An urgent request that is
 refused for shared capacity takes the single pool reservation when it is free.
 While the reservation is held, only the holder and requests met wholly from
-their floor are granted, and ``S`` can only fall until the holder fits. The
-pool tests the holder again each time it decides one of the holder's
-requests. The reservation is released when that request is granted, or when
-its shared part no longer fits with nothing else held (``s > W_eff``): a parity
-drop or a lowered ``W`` shrinks ``W_eff``, and a lowered floor or floor grants
-of the holder's own communicator shrink its floor part. A holder released so
-is refused with status 0 and cannot take the reservation again until its
-shared part fits. The pool answers the refusal that takes the reservation and
-every later refusal of the holder while it still fits with status 3, and the
-slice keeps that step in its admission entry (section Admission unit).
+their floor are granted, and no other request of the holder's communicator
+(``reserve_comm``), so ``S`` and that communicator's ``Hf`` can only fall
+until the holder fits. The pool tests the holder again each time it decides
+one of the holder's requests. The reservation is released when that request
+is granted, or when its shared part with its whole floor free,
+``n - min(n, F[c])``, no longer fits with nothing else held: a parity drop or
+a lowered ``W`` shrinks ``W_eff``, and a lowered floor shrinks that floor
+part, so the holder could never be granted. A floor part that is short only
+because the communicator's floor is in use does not release it, since the
+floor comes back. A holder released so is refused with status 0 and cannot
+take the reservation again until its shared part fits. The pool answers the
+refusal that takes the reservation and every later refusal of a holder that
+keeps it with status 3, and the slice keeps that step in its admission entry
+(section Admission unit).
 
 Held counts and ledger
 ~~~~~~~~~~~~~~~~~~~~~~

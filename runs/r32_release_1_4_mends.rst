@@ -18,13 +18,31 @@ answered the holder status 3 whatever ``W_eff`` had become. Its shared part
 ``s`` was tested against ``W_eff`` only when it took the reservation, so a
 parity drop, a ``WATERMARK`` written below ``s``, its own floor lowered or
 floor grants of its own communicator could leave a holder that no decision
-would grant, and no other shared grant was made. The pool now releases the
-reservation when it decides a request of the holder and either grants it or
-finds ``s > W_eff``, and answers status 3 only while ``s <= W_eff``.
+would grant, and no other shared grant was made.
+
+The first mend released the reservation whenever a decision of the holder
+found ``s > W_eff`` with the floor part of that decision. A design review of
+it, on a bench of the pool alone, found a legal case that it starves: with
+``F[c]`` = 1 and ``W`` = 3, a four-buffer holder lost the reservation each
+time a one-buffer floor step of its own communicator held the floor, other
+shared steps refilled ``S`` while it was free, and the holder was never
+granted in 40,000 cycles (600 takes, 599 releases), where release 1.3's
+pool granted it 78 times. The pool now keeps the reservation while the
+holder's shared part with its whole floor free, ``n - min(n, F[c])``, fits
+with nothing else held, and releases it on a grant or when a parity drop, a
+lowered ``W`` or a lowered floor leaves that part over ``W_eff``. While it is
+held, no other request of the holder's communicator is granted
+(``reserve_comm``), so ``S`` and that communicator's ``Hf`` only fall, and a
+holder that keeps the reservation is granted once they have fallen. The same
+review found the free round trip to be six cycles, not five (below).
 
 ``make unit-reservation`` drives the report's case through the ports (a
 parity drop under a holder of four shared handles leaves ``W_eff`` at 3)
-and the three other ways, each from a core reset:
+and the other ways, each from a core reset. The case of floor grants of the
+holder's own communicator was written for the first mend; under the
+revised rule such steps are held back while the reservation is held, and
+the case judges that, beside the review's case of a holder whose own floor
+is in use:
 
 .. list-table::
    :header-rows: 1
@@ -36,16 +54,22 @@ and the three other ways, each from a core reset:
      - step of communicator 42 not granted in 14 cycles; still waiting
        3,000 cycles later, the holder refused 430 more times
      - granted in 6 cycles; the holder granted 18 cycles after
-       ``FLOOR[30]`` = 0
+       ``FLOOR[30]`` = 0 (the same under both mends)
    * - ``WATERMARK`` below the holder
      - not granted
      - granted in 6 cycles
    * - holder's floor lowered
      - not granted
      - granted in 6 cycles
-   * - holder's floor used by its own communicator
-     - not granted
-     - granted in 6 cycles
+   * - floor steps of the holder's communicator held back (revised rule)
+     - the floor steps pass the holder (release 1.4's pool with release
+       1.3's grant condition)
+     - held back; the holder granted 26 cycles after ``S`` drains, the
+       floor steps a cycle later
+   * - holder's own floor in use (``F[c]`` = 1, ``W`` = 3, a stream of
+       one-buffer steps of ``c`` on another slice)
+     - 8 steps of ``c`` granted while the holder waits (the same)
+     - none; the holder granted 25 cycles after ``S`` drains
    * - four buffers against one-buffer traffic
      - granted
      - granted
@@ -57,9 +81,10 @@ Free credits
 ------------
 
 A slice sent frees against four credits, and a credit could be spent again
-five cycles after its free left (the slice's output register, the pool's
-entry register, its credit register, the slice's input register and the
-count), so one slice sent at most four frees in five cycles. A burst of
+six cycles after its free left (the slice's output register, the pool's
+entry register and queue slot, its credit register, the slice's input
+register and the count), so one slice sent at most four frees in six
+cycles. A burst of
 completions with buffers filled the slice's free queue, and the pipeline
 held the next completion at the head of the event queue. Each slice now
 has eight credits and the pool eight slots a slice; the slice's credit count
