@@ -356,7 +356,7 @@ What differs from release 1.3, on the layouts of run R32:
      - new layouts inside the same outlines, with the same 51 and 20 spare
        groups, on release 1.3's grid
    * - ``tinos_cpe.v``, ``cpe_slice.v``
-     - new netlists of the same modules and ports; the top holds 63,015
+     - new netlists of the same modules and ports; the top holds 62,329
        cells against 59,691 (the pool's free queues are twice as deep), the
        slice 16,441 against 16,816, spares included in both
    * - ``*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``, ``*.spef``
@@ -366,7 +366,7 @@ What differs from release 1.3, on the layouts of run R32:
        at 1 as before; ``mean_arrival.tcl`` names the new layouts'
        reference registers
    * - ``scan_chains.tsv``, ``scan_flops.tsv``
-     - the same 37 chains on the same pins, 721 to 767 flops long; no spare
+     - the same 37 chains on the same pins, 721 to 768 flops long; no spare
        flop is on a chain
    * - ``spare_cells_tinos_cpe.tsv``, ``spare_cells_cpe_slice.tsv``
      - new maps of the new layouts, in the same format
@@ -374,10 +374,10 @@ What differs from release 1.3, on the layouts of run R32:
 The sign-off configurations of both levels hold ports, pins, pin order and
 outline frozen against release 1.3's final layouts, through the reference
 DEFs in ``flow/drop_in``. For the chip, release 1.4 needs what release 1.3
-needs, but for the IR share: the block takes 1.504% of ``VDD`` and 1.507%
+needs, but for the IR share: the block takes 1.700% of ``VDD`` and 1.761%
 of ``VSS`` by the IR budget (slice and top added), which leaves the chip's
-grid and bumps 1.496% and 1.493%. Its power at TT with the workload's
-activity is 188.2 mW (sign-off, R32). A metal-only
+grid and bumps 1.300% and 1.239%. Its power at TT with the workload's
+activity is 188.3 mW (sign-off, R32). A metal-only
 change starts from release 1.4's spare cell maps and routed databases, as
 section Release 1.3 describes for that release.
 

@@ -147,8 +147,8 @@ requires every flag register to start timed paths in ``func``:
      - PASS; worst path -3.6 ps, ``u_slice1/bist_sel_q`` to the admission
        unit's ``alloc_count``
    * - release 1.4's, with its constraints
-     - PASS; worst path +164.0 ps, ``pool_bist_sel`` to a ledger macro's
-       write data
+     - PASS; worst path +233.1 ps, ``pool_bist_sel`` to a free-list
+       macro's write data
    * - release 1.4's, with ``tests/cases/bist_select/func_constant.sdc``
      - FAIL, 10 of 10 untimed
 
@@ -165,9 +165,13 @@ LEF differed from release 1.3's in 1,556 lines, so the slice would no longer
 drop in. The slice now places its pins from release 1.3's LEF as the top
 does, and both LEFs came out byte for byte as release 1.3's. Both levels
 met timing in the flow at the first try (setup +90.5 ps in the slice and
-+32.6 ps at the top after the ECO stage). The top holds 63,015 cells against
-59,691, most of the difference in the pool's deeper free queues, and its
-chains grew to 767 flops; the slice's starting utilization is 55.5%.
++32.6 ps at the top after the ECO stage). The top was built once more with
+the revised reservation rule and met timing again (+46.9 ps); the
+comparison of the holder's communicator sits on the decision path, and
+repair took the top's SLVT share from 7.1% to 15.3%. The top holds 62,329
+cells against 59,691, most of the difference in the pool's deeper free
+queues, and its chains grew to 768 flops; the slice's starting utilization
+is 55.5%.
 
 The slice's mutation check left a new survivor, 28 (bit 0 of the refusal
 count held low in the urgent test). It is proved to change no port of the
@@ -190,37 +194,37 @@ Figures against release 1.3
      - release 1.4
    * - sign-off setup, slice and top
      - +82.4 ps, +59.5 ps
-     - +102.1 ps, +46.4 ps
+     - +102.1 ps, +49.9 ps
    * - sign-off hold, slice and top
      - +11.6 ps, +6.5 ps
-     - +1.8 ps, +8.1 ps
+     - +1.8 ps, +8.2 ps
    * - flat block, setup at SS and hold at FF
      - +51.2 ps, +5.3 ps
-     - +32.3 ps, +8.5 ps
+     - +60.5 ps, +8.5 ps
    * - worst macro path
      - 101.6 ps
-     - 97.8 ps
+     - 107.9 ps
    * - SLVT share, slice, top, block
      - 0.6%, 5.1%, 2.7%
-     - 1.1%, 7.1%, 4.0%
+     - 1.1%, 15.3%, 8.0%
    * - IR budget added, ``VDD`` and ``VSS``
      - 1.329%, 1.241%
-     - 1.504%, 1.507%
+     - 1.700%, 1.761%
    * - power at TT
      - 188.7 mW
-     - 188.2 mW
+     - 188.3 mW
    * - port skew
      - 20.6 ps
-     - 18.1 ps
+     - 17.5 ps
    * - placed cells, slice and top
      - 16,816, 59,691
-     - 16,441, 63,015
+     - 16,441, 62,329
    * - scan chain lengths
      - 710 to 722
-     - 721 to 767
+     - 721 to 768
    * - farthest cell from a spare group, slice and top
      - 17.7 um, 19.52 um
-     - 17.77 um, 19.30 um
+     - 17.77 um, 19.57 um
 
 What failed, and what is not checked
 ------------------------------------

@@ -678,10 +678,10 @@ area for a synthesis run.
      - ``tinos_cpe_1g_spares``
      - release 1.4's top, the mends, release 1.3's pins, sign-off with the
        release bars, PASS
-     - 46.4
+     - 49.9
      - 0
-     - 8.1
-     - 0 (6)
+     - 8.2
+     - 0 (49)
      - 0
-     - 9,799.9
+     - 9,778.0
      - ``r32_release_1_4_mends.rst``
