@@ -181,7 +181,56 @@ admission unit, with pushes assumed to carry at most four refusals
 Release run
 -----------
 
-RELEASE_RUN
+From a clean clone of commit a9a2115, with an empty build folder and eight
+threads::
+
+   make THREADS=8 SIGNOFF_FLAGS=--release signoff
+
+built both levels of release 1.4, wrote its hand-off, ran the whole
+sign-off of both configurations with the release bars and then the
+project's own checks, and ended with exit 0 after 1,992 s (33 min 12 s)::
+
+   SIGNOFF PASS cpe_slice_1g_spares: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS tinos_cpe_1g_spares: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both passed their frozen checks against release 1.3's reference DEFs
+(ports, pins, pin order, outline), and their records against the figures
+written beforehand by whole runs with ``--record`` on the same layouts. The
+slice passed its fault (a spare input moved onto ``VSS``). Every project
+check passed (flat timing at SS and FF, slice placements, BIST map, SLVT
+share, macro slack, clock report, the test flag's paths, scan shift,
+four-state run, the floorplan checks of both levels on the placed and final
+layouts with no miss, the IR sum, the trial route to every spare pin and
+``make unit-reservation``), and ``make unit-slice-rate`` failed as its
+listed row says. The project row in ``signoff/pending`` did not stop the
+release bars.
+
+The routed and final databases, GDS and netlists came out as in the
+working build (SHA-256, first 16 digits), and the hand-off folder was the
+same file for file; both LEFs are release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``10_route.def``, ``11_eco.def``
+     - ``final.def``
+     - ``final.gds``
+     - ``final.v``
+   * - ``cpe_slice_1g_spares``
+     - a615b61a33d5ee88
+     - c8fcb6c04f44f337
+     - c95efe6f17a19974
+     - f71b9e169c7becd8
+   * - ``tinos_cpe_1g_spares``
+     - 6889df87cdfaca3d
+     - 5c31e8984dbb8fb1
+     - 8208c63c0822774c
+     - 469e34c0e544e3f0
+
+CI from a clean clone of a9a2115, with an empty home folder, passed in
+7 min 6 s, with the early run of both levels and the rate test as a listed
+miss.
 
 Figures against release 1.3
 ---------------------------
