@@ -665,6 +665,39 @@ area for a synthesis run.
      - ``r31_release_1_3_spares.rst``
    * - R32
      - ``cpe_slice_1g_spares``
+     - first build with the mends: pins placed anew, LEF unlike release
+       1.3's, stopped before sign-off and built again
+     - 94.1 (ECO stage)
+     - 0
+     - 8.5 (ECO stage)
+     -
+     -
+     -
+     - ``r32_release_1_4_mends.rst``
+   * - R32
+     - ``tinos_cpe_1g_spares``
+     - first build, on that slice, stopped with it
+     - 27.6 (ECO stage)
+     - 0
+     - 9.4 (ECO stage)
+     -
+     -
+     -
+     - ``r32_release_1_4_mends.rst``
+   * - R32
+     - ``tinos_cpe_1g_spares``
+     - the first reservation mend on release 1.3's pins, sign-off with
+       --record, PASS; set aside when the review showed the mend starves a
+       legal request
+     - 46.4
+     - 0
+     - 8.1
+     - 0 (6)
+     - 0
+     - 9,799.9
+     - ``r32_release_1_4_mends.rst``
+   * - R32
+     - ``cpe_slice_1g_spares``
      - release 1.4's slice, the mends, release 1.3's pins, sign-off with
        the release bars, PASS
      - 102.1
