@@ -39,7 +39,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl tb model sim designs
-DESCRIPTIONS := cpe_slice_1g tinos_cpe_1g
+DESCRIPTIONS = $(foreach level,$(LEVELS),$(GRADE_OF_$(level)))
 BENCH_DESIGN_1G := designs/tinos_cpe_1g.json
 
 # The copy is made again when a patch comes, goes or changes, or a copied
