@@ -348,7 +348,8 @@ refused for resources (status 0) when it wins arbitration. The pool keeps:
 For a request, the floor part is ``f = min(n, max(0, F[c] - Hf[c]))`` and the
 shared part is ``s = n - f``. It is granted when the pool has ``n`` handles at
 hand in that cycle, ``S + s <= W_eff`` and, while another request holds the
-starvation reservation (below), ``s = 0``. On a grant ``Hf[c]`` grows by ``f``
+starvation reservation (below), ``s = 0`` and ``c`` is not the holder's
+communicator. On a grant ``Hf[c]`` grows by ``f``
 and ``S`` by ``s``, and the first ``f`` handles are labelled floor. Labels
 travel with the handles and come back with the free, which lowers ``Hf[c]`` by
 the number of floor labels and ``S`` by the number of shared labels. ``Hf`` and

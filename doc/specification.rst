@@ -415,7 +415,8 @@ is granted in full when all of these hold in the cycle of the decision:
 
 - the prefetch buffer holds ``n`` handles
 - ``S + s <= W_eff``
-- ``s = 0``, or no other request holds the starvation reservation
+- no other request holds the starvation reservation, or ``s = 0`` and the
+  holder is of another communicator
 
 Otherwise it is refused in full. A grant adds ``f`` to ``Hf[c]`` and ``s`` to
 ``S``, and a free subtracts the floor and shared labels it carries. ``Hf`` and
@@ -455,7 +456,8 @@ gives ``Sum + S <= L - R``. A request of ``c`` with a floor part ``f > 0`` has
 ``Hf[c] + f <= F[c]``, and the handles not held (``L - S - sum(Hf)``) then
 number at least ``R + f``. At most ``R`` of them are out of reach, which leaves
 the floor part in the free list or the prefetch buffer. A communicator below
-its floor is served within a refill.
+its floor is served within a refill, unless one of its requests holds the
+starvation reservation (section Starvation reservation).
 
 A parity drop can break ``Sum + S <= L - R`` by the dropped handle while ``S``
 is above the shrunk ``W_eff``. No request is granted then, not even one met
