@@ -57,6 +57,7 @@ module slice_admit
   localparam logic [1:0] ENTRY_FREE = 2'd0;
   localparam logic [1:0] ENTRY_WAIT = 2'd1;
   localparam logic [1:0] ENTRY_REQUESTED = 2'd2;
+  localparam logic [1:0] ENTRY_GRANTED = 2'd3;
   localparam logic [2:0] URGENT_REFUSALS = 3'd4;
 
   // ENTRIES
@@ -70,6 +71,8 @@ module slice_admit
   logic [1:0]  entry_kind [ENTRIES];
   logic [15:0] entry_peer [ENTRIES];
   logic [31:0] entry_tag [ENTRIES];
+  logic [43:0] entry_handle [ENTRIES];
+  logic [3:0]  entry_floor [ENTRIES];
 
   logic [ENTRIES-1:0] entry_free;
   logic [ENTRIES-1:0] wants_request;
@@ -86,7 +89,7 @@ module slice_admit
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       entry_free[i] = entry_state[i] == ENTRY_FREE;
       wants_request[i] = entry_state[i] == ENTRY_WAIT && entry_count[i] != 3'd0;
-      wants_issue[i] = entry_state[i] == ENTRY_WAIT && entry_count[i] == 3'd0;
+      wants_issue[i] = (entry_state[i] == ENTRY_WAIT && entry_count[i] == 3'd0) || entry_state[i] == ENTRY_GRANTED;
       if (entry_free[i]) begin
         push_target = 3'(i);
       end
@@ -95,11 +98,6 @@ module slice_admit
       free_total = free_total + {3'd0, entry_free[i]};
     end
   end
-
-  // A normal push already in its register still needs an entry, so it is
-  // counted against the free entries with the reservations.
-  assign room = {1'b0, free_total} > {1'b0, reserved} + {4'd0, push_valid && !push_internal};
-  assign open = room && deferred_count == 8'd0;
 
   // GRANT ANSWER
   logic               grant_ok;
@@ -125,6 +123,7 @@ module slice_admit
   logic [2:0] request_pointer;
   logic       issue_any;
   logic [2:0] issue_pick;
+  logic [2:0] issue_pointer;
 
   always_comb begin
     logic [ENTRIES-1:0] above;
@@ -150,47 +149,81 @@ module slice_admit
     request_pick = above_any ? above_pick : first_pick;
   end
 
+  // Descriptors wait for credits, so the entries that are ready to send
+  // take turns as the requests do, and none waits behind the others for ever.
   always_comb begin
-    issue_pick = 3'd0;
+    logic [ENTRIES-1:0] above;
+    logic               above_any;
+    logic [2:0]         above_pick;
+    logic [2:0]         first_pick;
+
+    above_pick = 3'd0;
+    first_pick = 3'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      above[i] = wants_issue[i] && 3'(i) >= issue_pointer;
+    end
     for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (above[i]) begin
+        above_pick = 3'(i);
+      end
       if (wants_issue[i]) begin
-        issue_pick = 3'(i);
+        first_pick = 3'(i);
       end
     end
+    above_any = |above;
     issue_any = |wants_issue;
+    issue_pick = above_any ? above_pick : first_pick;
   end
 
   // DESCRIPTOR SLOT AND CREDITS
-  // Every request takes its descriptor credit when it leaves, so a grant
-  // always finds the slot and a credit. A refusal or a busy answer gives the
-  // credit back.
+  // A descriptor takes its credit when it is sent. A grant that finds no
+  // credit keeps its handles in the entry and is sent like a step with a
+  // count of 0.
   logic [2:0] credits;
+  logic       credit_at_hand;
+  logic       grant_send;
+  logic       grant_park;
   logic       reply_send;
   logic       issue_send;
   logic       request_send;
   logic       slot_taken;
 
-  assign reply_send = reply_valid && !grant_ok && credits != 3'd0 && !bist_sel;
-  assign issue_send = issue_any && !grant_ok && !reply_valid && credits != 3'd0 && !bist_sel;
-  assign slot_taken = reply_send || issue_send;
-  assign request_send = request_any && credits > {2'd0, slot_taken} && !bist_sel;
+  assign credit_at_hand = credits != 3'd0 || desc_credit;
+  assign grant_send = grant_ok && credit_at_hand && !bist_sel;
+  assign grant_park = grant_ok && !grant_send;
+  assign reply_send = reply_valid && !grant_ok && credit_at_hand && !bist_sel;
+  assign issue_send = issue_any && !grant_ok && !reply_valid && credit_at_hand && !bist_sel;
+  assign slot_taken = grant_send || reply_send || issue_send;
+  assign request_send = request_any && !bist_sel;
   assign reply_taken = reply_send;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 3'(DESC_CREDITS);
       request_pointer <= 3'd0;
+      issue_pointer <= 3'd0;
     end else begin
-      credits <= credits
-                 - {2'd0, slot_taken}
-                 - {2'd0, request_send}
-                 + {2'd0, desc_credit}
-                 + {2'd0, grant_valid && !grant_ok};
+      credits <= credits - {2'd0, slot_taken} + {2'd0, desc_credit};
       if (request_send) begin
         request_pointer <= request_pick + 3'd1;
       end
+      if (issue_send) begin
+        issue_pointer <= issue_pick + 3'd1;
+      end
     end
   end
+
+  // ROOM FOR A STEP
+  // A normal push already in its register still needs an entry, so it is
+  // counted against the free entries with the reservations. An entry that
+  // frees in this cycle is free by the time the next push lands.
+  logic       freeing_grant;
+  logic [4:0] free_soon;
+
+  assign freeing_grant = grant_valid && (grant_ok ? grant_send : bounce);
+  assign free_soon = {1'b0, free_total} + {4'd0, freeing_grant} + {4'd0, issue_send};
+  assign room = free_soon > {1'b0, reserved} + {4'd0, push_valid && !push_internal};
+  assign open = room && deferred_count == 8'd0;
 
   // ENTRY STATE
   always_ff @(posedge clk) begin
@@ -207,7 +240,7 @@ module slice_admit
         end else if (request_send && request_pick == 3'(i)) begin
           entry_state[i] <= ENTRY_REQUESTED;
         end else if (grant_valid && grant_tag == 3'(i)) begin
-          entry_state[i] <= (grant_ok || bounce) ? ENTRY_FREE : ENTRY_WAIT;
+          entry_state[i] <= grant_park ? ENTRY_GRANTED : (grant_send || bounce) ? ENTRY_FREE : ENTRY_WAIT;
           if (grant_refused) begin
             entry_refusals[i] <= refusals_after;
           end
@@ -256,6 +289,25 @@ module slice_admit
     assign entry_kind[i] = kind;
     assign entry_peer[i] = peer;
     assign entry_tag[i] = tag;
+
+    logic        grant_clk;
+    logic [43:0] handle;
+    logic [3:0]  floor;
+
+    cpe_clock_gate u_grant_gate (
+      .clk       (clk),
+      .enable    (grant_park && grant_tag == 3'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (grant_clk)
+    );
+
+    always_ff @(posedge grant_clk) begin
+      handle <= grant_handle;
+      floor <= grant_floor;
+    end
+
+    assign entry_handle[i] = handle;
+    assign entry_floor[i] = floor;
   end
 
   // DEFERRED VECTOR
@@ -396,10 +448,11 @@ module slice_admit
   logic [125:0] desc_word;
   logic [51:0]  high_word;
 
-  assign send_entry = grant_ok ? grant_tag : issue_pick;
-  assign send_handle = grant_ok ? handles_below(grant_handle, entry_count[grant_tag]) : 44'd0;
-  assign send_floor = grant_ok ? labels_below(grant_floor, entry_count[grant_tag]) : 4'd0;
-  assign desc_load = !rst_n || grant_ok || reply_send || issue_send;
+  // A step with a count of 0 sends no handles whatever its entry holds.
+  assign send_entry = grant_send ? grant_tag : issue_pick;
+  assign send_handle = handles_below(grant_send ? grant_handle : entry_handle[issue_pick], entry_count[send_entry]);
+  assign send_floor = labels_below(grant_send ? grant_floor : entry_floor[issue_pick], entry_count[send_entry]);
+  assign desc_load = !rst_n || slot_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -408,9 +461,9 @@ module slice_admit
       high_write_address <= 7'd0;
       high_word <= 52'd0;
     end else begin
-      desc_valid <= (grant_ok && !bist_sel) || reply_send || issue_send;
-      high_write_enable <= grant_ok || issue_send;
-      if (grant_ok || issue_send) begin
+      desc_valid <= slot_taken;
+      high_write_enable <= grant_send || issue_send;
+      if (grant_send || issue_send) begin
         high_write_address <= entry_op[send_entry];
         high_word <= {entry_seq[send_entry], send_floor, send_handle};
       end
