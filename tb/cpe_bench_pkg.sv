@@ -1230,12 +1230,16 @@ package cpe_bench_pkg;
 
       // The counters cannot be preset, so the window is long enough for the
       // low halves of the busier ones to pass bit 15.
+      // The four accesses are decided in different cycles. Each count is
+      // cleared after its waiting cycles and read before them, so that its
+      // window lies inside theirs even when the pool grants in every cycle
+      // that it answers.
       note("pool counters over a long window, past 32,768 frees");
       for (int i = 0; i < 4; i++)
         long_clears[i] = issue(1, ALLOC_WAIT + i, 0);
       tick(LONG_WINDOW);
       for (int i = 0; i < 4; i++)
-        long_counters[i] = issue(0, ALLOC_WAIT + i, 0);
+        long_counters[i ^ 1] = issue(0, ALLOC_WAIT + (i ^ 1), 0);
       await_all();
       long_cycles = cycle - long_clears[0].entered;
       $display("workload: %0d cycles, %0d grants in %0d waiting cycles, %0d frees in %0d", long_cycles,
