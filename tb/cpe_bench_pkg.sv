@@ -24,6 +24,7 @@ package cpe_bench_pkg;
 
   // Grant bound of the specification
   localparam int GRANT_LATENCY_LIMIT = 10; // cycles from a request on alloc_* to the slice's grant register
+  localparam int GRANT_LATENCY_RTL = 6;    // the same as the RTL takes it, alone on the idle engine
 
   // Entries that every slice gets in the directed runs
   localparam int ONE_STEP = 200;           // entries 200 to 204: count 0 to 4, wait 0, last
@@ -1100,6 +1101,13 @@ package cpe_bench_pkg;
         if (latency[s] > GRANT_LATENCY_LIMIT)
           bench_fail($sformatf("grant latency of slice %0d is %0d cycles, more than %0d", s, latency[s],
                                GRANT_LATENCY_LIMIT));
+
+      // A grant that finds a credit leaves from the grant register, so on the
+      // idle engine a latency above the RTL's means a descriptor held back.
+      foreach (latency[s])
+        if (latency[s] != GRANT_LATENCY_RTL)
+          bench_fail($sformatf("grant latency of slice %0d is %0d cycles, where the RTL takes %0d", s, latency[s],
+                               GRANT_LATENCY_RTL));
     endtask
 
     // BIST
@@ -1285,6 +1293,7 @@ package cpe_bench_pkg;
 
     task run_slice_alone();
       longint window_start;
+      longint window_cycles;
       longint window_events;
       real events_rate;
       bring_up(0, 2032);
@@ -1304,10 +1313,13 @@ package cpe_bench_pkg;
       window_events = events_taken;
       tick(3000);
       tick_to_beat();
-      events_rate = real'(events_taken - window_events) / real'(cycle - window_start);
+      window_cycles = cycle - window_start;
+      window_events = events_taken - window_events;
+      events_rate = real'(window_events) / real'(window_cycles);
       traffic_on = 0;
       final_checks(16);
-      $display("FIGURE slice_events_per_cycle %0.3f", events_rate);
+      $display("slice alone: %0d events in %0d cycles", window_events, window_cycles);
+      $display("FIGURE slice_events_per_cycle %0.5f", events_rate);
     endtask
 
     task run_bist();
