@@ -343,14 +343,15 @@ unit-held:
 	scripts/unit_test.sh cpe_pool_held $(UNIT_PATCH)
 
 # The starvation reservation and the rate of one slice alone, each at the
-# ports of the release's sources at the grade's period.
+# ports of the release's sources at the grade's period. UNIT_PATCH may name
+# a patch from tests/cases/slice_rate, on which the rate test fails.
 UNIT_DESIGN_1G := $(ECO_DIR)/tinos_cpe_1g.json
 
 unit-reservation: $(ECO_SRC)/.done
 	UNIT_DESIGN=$(UNIT_DESIGN_1G) scripts/unit_test.sh pool_reservation
 
 unit-slice-rate: $(ECO_SRC)/.done
-	UNIT_DESIGN=$(UNIT_DESIGN_1G) scripts/unit_test.sh slice_rate
+	UNIT_DESIGN=$(UNIT_DESIGN_1G) scripts/unit_test.sh slice_rate $(UNIT_PATCH)
 
 # A project check whose miss stands in signoff/pending, under a key of its
 # own, still runs and prints its verdict. It stops the calling target when

@@ -52,8 +52,14 @@ else
 fi
 
 # A case from tests/cases replaces the unit's RTL file by its patched copy.
+# A test of the whole block has no such file, and its case may patch any
+# one file of the run's list.
 if [ -n "$case_patch" ]; then
-  apply_case_patch unit_test "$case_patch" "$out/files.f" "$out" "rtl/$unit.sv"
+  only=rtl/$unit.sv
+  if [ -n "${UNIT_DESIGN:-}" ]; then
+    only=
+  fi
+  apply_case_patch unit_test "$case_patch" "$out/files.f" "$out" "$only"
 fi
 
 # BUILD

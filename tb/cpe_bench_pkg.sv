@@ -53,6 +53,7 @@ package cpe_bench_pkg;
     int seed;
     real period_ns;
     longint cycle;
+    longint cycle_limit;                   // CYCLE_LIMIT, which a unit test may raise
     bit judging;                           // outputs are judged once reset has acted
     bit finished;
 
@@ -147,6 +148,7 @@ package cpe_bench_pkg;
       period_ns = 1.176;
       void'($value$plusargs("period_ns=%f", period_ns));
       cycle = 0;
+      cycle_limit = CYCLE_LIMIT;
       judging = 0;
       finished = 0;
       next_source = 0;
@@ -598,7 +600,7 @@ package cpe_bench_pkg;
       if (judging && cycle - last_progress > WATCHDOG)
         bench_fail($sformatf("nothing moved for %0d cycles: %0d steps and %0d replies awaited", WATCHDOG,
                              model.steps_awaited(), model.replies_awaited()));
-      if (cycle > CYCLE_LIMIT)
+      if (cycle > cycle_limit)
         bench_fail("run too long");
       if (model.failures.size() > 0)
         end_run();

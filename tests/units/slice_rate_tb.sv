@@ -1,4 +1,4 @@
-// Events retired by one slice alone under bursts of completions, at the ports of tinos_cpe.
+// Events retired by one slice alone under bursts of steps and completions, at the ports of tinos_cpe.
 `include "cpe_unit_bench.svh"
 
 package slice_rate_pkg;
@@ -6,7 +6,9 @@ package slice_rate_pkg;
   import cpe_bench_pkg::*;
   import cpe_unit_bench_pkg::*;
 
-  localparam int SEEDS = 40;
+  localparam int RATE_SEEDS = 160;         // waits 2 to 3, counts 0 to 4
+  localparam int BURST_SEEDS = 160;        // each of the two burstier shapes
+  localparam longint SEED_CYCLE_LIMIT = 10000;
   localparam int PROGRAMS = 8;
   localparam int PROGRAM_STEPS = 16;
   localparam int WARM_CYCLES = 800;
@@ -16,11 +18,13 @@ package slice_rate_pkg;
   class slice_rate_bench extends cpe_unit_bench;
     bit [31:0] backlog[$];                 // events of started runs not yet queued
     bit feeding;
-    int slow_seeds[$];
+    int seeds_run;
+    string summaries[$];                   // one line for each program shape
 
     function new(virtual cpe_ports port);
       super.new(port);
       feeding = 0;
+      seeds_run = 0;
     endfunction
 
     // TRAFFIC
@@ -55,18 +59,17 @@ package slice_rate_pkg;
     endtask
 
     // ONE SEED
-    task run_seed(int seed_value);
+    task run_seed(string shape, int seed_value, int wait_low, int wait_high, int count_low, int count_high,
+                  output longint events, output longint cycles);
       longint first_cycle;
       longint first_events;
-      longint events;
-      longint cycles;
       longint beats;
       int active;
       random = new(seed_value);
       write_expect(WATERMARK, 2032, DONE);
       clear_programs();
       for (int p = 0; p < PROGRAMS; p++)
-        add_program(0, PROGRAM_STEPS * p, PROGRAM_STEPS, 2, 3, 0, 4);
+        add_program(0, PROGRAM_STEPS * p, PROGRAM_STEPS, wait_low, wait_high, count_low, count_high);
       await_all();
       traffic_ops(0, OPS);
       completion_low = 5;
@@ -93,35 +96,67 @@ package slice_rate_pkg;
       feeding = 0;
       backlog.delete();
 
-      $display("seed %0d: %0d events in %0d cycles, %0.5f a cycle, %0d operations active at the end", seed_value,
-               events, cycles, real'(events) / real'(cycles), active);
+      $display("%s, seed %0d: %0d events in %0d cycles, %0.5f a cycle, %0d operations active at the end", shape,
+               seed_value, events, cycles, real'(events) / real'(cycles), active);
       if (events != 4 * beats)
-        unit_fail($sformatf("seed %0d: %0d beats took %0d events, so the bench left lanes empty", seed_value, beats,
-                            events));
-      if (events < cycles) begin
-        slow_seeds.push_back(seed_value);
-        unit_fail($sformatf("seed %0d: %0d events in %0d cycles, below one a cycle", seed_value, events, cycles));
-      end
+        unit_fail($sformatf("%s, seed %0d: %0d beats took %0d events, so the bench left lanes empty", shape,
+                            seed_value, beats, events));
+      if (events < cycles)
+        unit_fail($sformatf("%s, seed %0d: %0d events in %0d cycles, below one a cycle", shape, seed_value,
+                            events, cycles));
     endtask
 
+    // ONE PROGRAM SHAPE
+    // The worst window is the one with the fewest events a cycle, compared
+    // by cross products to keep the count exact.
+    task run_shape(int seeds, int wait_low, int wait_high, int count_low, int count_high);
+      string shape;
+      longint events;
+      longint cycles;
+      longint worst_events;
+      longint worst_cycles;
+      int worst_seed;
+      string worst;
+      int slow;
+      shape = $sformatf("waits %0d to %0d, counts %0d to %0d", wait_low, wait_high, count_low, count_high);
+      worst_events = 0;
+      worst_cycles = 0;
+      worst_seed = 0;
+      slow = 0;
+      for (int seed_value = 1; seed_value <= seeds; seed_value++) begin
+        if (seeds_run > 0) begin
+          core_reset(10, 0);
+          await_ready();
+        end
+        run_seed(shape, seed_value, wait_low, wait_high, count_low, count_high, events, cycles);
+        seeds_run++;
+        if (events < cycles)
+          slow++;
+        if (worst_seed == 0 || events * worst_cycles < worst_events * cycles) begin
+          worst_events = events;
+          worst_cycles = cycles;
+          worst_seed = seed_value;
+        end
+      end
+      worst = $sformatf("%0d events in %0d cycles (%0.5f, seed %0d)", worst_events, worst_cycles,
+                        real'(worst_events) / real'(worst_cycles), worst_seed);
+      summaries.push_back($sformatf("%s: %0d of %0d seeds below one event a cycle, the worst %s", shape, slow, seeds,
+                                    worst));
+    endtask
+
+    // The bench stops a run after CYCLE_LIMIT cycles, about 60 seeds of
+    // 6,500 cycles each, so the limit is raised to 10,000 cycles a seed.
     task run_slice_rate();
-      string list;
+      cycle_limit = SEED_CYCLE_LIMIT * (RATE_SEEDS + 2 * BURST_SEEDS);
       power_up();
       fork
         feeder();
       join_none
-      for (int seed_value = 1; seed_value <= SEEDS; seed_value++) begin
-        if (seed_value > 1) begin
-          core_reset(10, 0);
-          await_ready();
-        end
-        run_seed(seed_value);
-      end
-      list = "";
-      foreach (slow_seeds[i])
-        list = {list, $sformatf(" %0d", slow_seeds[i])};
-      $display("%0d of %0d seeds below one event a cycle%s%s", slow_seeds.size(), SEEDS,
-               slow_seeds.size() > 0 ? ":" : "", list);
+      run_shape(RATE_SEEDS, 2, 3, 0, 4);
+      run_shape(BURST_SEEDS, 0, 1, 0, 4);
+      run_shape(BURST_SEEDS, 1, 2, 1, 4);
+      foreach (summaries[i])
+        $display("%s", summaries[i]);
       finish();
     endtask
   endclass
