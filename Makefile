@@ -20,7 +20,7 @@ BASE_LEVEL_tinos_cpe_1g_spares := tinos_cpe
 $(foreach level,$(LEVELS),$(eval LEVEL_SETTINGS_$(level) := flow/lib/spare_cells.tcl flow/lib/spares.tcl))
 
 STAGE_TARGETS := synth floorplan pdn global scan place clock route final views ir handoff
-.PHONY: all sources bench bench-pins bench-fourstate xcheck unit-held unit-reservation unit-slice-rate slice-rate-listed prove prove-mutants ci ci-flow ci-signoff ci-floorplan \
+.PHONY: all sources bench bench-pins bench-fourstate xcheck unit-held unit-reservation unit-slice-rate prove prove-mutants ci ci-flow ci-signoff ci-floorplan \
 	check-floorplan spare-access bist-select checks handoff scan-map images drop-in signoff FORCE \
 	$(foreach level,$(LEVELS),$(foreach target,$(STAGE_TARGETS),$(target)-$(level)))
 .DELETE_ON_ERROR:
@@ -353,20 +353,6 @@ unit-reservation: $(ECO_SRC)/.done
 unit-slice-rate: $(ECO_SRC)/.done
 	UNIT_DESIGN=$(UNIT_DESIGN_1G) scripts/unit_test.sh slice_rate $(UNIT_PATCH)
 
-# A project check whose miss stands in signoff/pending, under a key of its
-# own, still runs and prints its verdict. It stops the calling target when
-# it fails without its row, or passes while its row stands.
-#   $(call listed_check,KEY,TARGET)
-listed_check = if $(MAKE) --no-print-directory $(2); then \
-	  if grep -q '^$(1) ' signoff/pending; then echo "make $(2) passes: remove the row $(1) from signoff/pending"; exit 1; fi; \
-	else \
-	  grep -q '^$(1) ' signoff/pending || exit 1; \
-	  echo "make $(2): a listed miss (signoff/pending, row $(1))"; \
-	fi
-
-slice-rate-listed:
-	@$(call listed_check,slice_rate,unit-slice-rate)
-
 # FORMAL PROOF
 # The send bound of the ingress lanes and the range of the event queue
 # pointers, proved from reset. PROVE_PATCH may name a patch from
@@ -423,7 +409,7 @@ check-floorplan:
 ci-floorplan: $(BUILD)/$(SLICE_LEVEL)/5_scan.stamp
 	$(MAKE) --no-print-directory check-floorplan
 
-ci: ci-flow ci-floorplan bench-fourstate bench-pins xcheck unit-held unit-reservation slice-rate-listed prove prove-mutants ci-signoff
+ci: ci-flow ci-floorplan bench-fourstate bench-pins xcheck unit-held unit-reservation unit-slice-rate prove prove-mutants ci-signoff
 
 # PROJECT CHECKS
 # Whether the router reaches every spare pin of each level's final layout:
@@ -480,7 +466,7 @@ checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/views.stamp $(BUILD)/$(level
 	$(MAKE) --no-print-directory spare-access || status=1; \
 	$(MAKE) --no-print-directory $(RELEASE)/bist_map.tsv $(RELEASE)/slice_placements.tsv || status=1; \
 	$(MAKE) --no-print-directory unit-reservation || status=1; \
-	$(MAKE) --no-print-directory slice-rate-listed || status=1; \
+	$(MAKE) --no-print-directory unit-slice-rate || status=1; \
 	exit $$status
 
 # SIGN-OFF
