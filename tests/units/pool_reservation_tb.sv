@@ -19,6 +19,8 @@ package pool_reservation_pkg;
   localparam int HOLDER_GRANT_LIMIT = 2000;
   localparam int STREAM_STEP = 60;         // one buffer, slice 3
   localparam int STREAM_OPS = 2;
+  localparam int FLOOR_OP = 1;             // single buffer of the holder's communicator, slice 1
+  localparam int TAKE_CYCLES = 100;        // several retries of the urgent holder
 
   class reservation_bench extends cpe_unit_bench;
     longint descriptor_cycles;             // beat to descriptor, step without buffers
@@ -420,11 +422,19 @@ package pool_reservation_pkg;
     endtask
 
     // Four-buffer holder at F = 1 and W = 3 beside single buffers of its own
-    // communicator from another slice. The communicator is steered to slice 1
-    // for the holder's START and completion and to slice 3 for the stream, and
-    // it is moved only while none of its events is in flight.
+    // communicator. The holder can take the reservation only at a refusal
+    // that finds its floor free and the reservation free, and E or a step of
+    // the stream can take it first. A single buffer of 40 therefore holds the
+    // floor while the holder becomes urgent and is freed before E and the
+    // stream start, so that the holder is then the only request at the pool
+    // and its next refusal takes the reservation. The communicator is
+    // steered to slice 1 for the holder's events and to slice 3 for the
+    // stream, and it is moved only while none of its events is in flight.
     task case_own_floor_in_use();
       int stream_grants;
+      int urgent_refusals;
+      int later_refusals;
+      bit [63:0] floor_held;
       open_case("holder's own floor in use");
       steer(HOLDER, 1);
       steer(OTHER, 2);
@@ -448,21 +458,46 @@ package pool_reservation_pkg;
       for (int op = 0; op < 3; op++)
         wait_issued(2, op, FLOOR_GRANT_LIMIT, "C, one buffer");
 
-      // H on slice 1, then the stream on slice 3
+      // H refused with its floor in use, s = 4
+      start_step(HOLDER, FLOOR_OP, ONE_BUFFER, 1);
+      wait_issued(1, FLOOR_OP, FLOOR_GRANT_LIMIT, "single buffer from the floor of communicator 40");
       start_step(HOLDER, 0, FOUR_BUFFERS, 1);
-      while (!model.ops[1][0].active)
-        tick(1);
+      await_urgent(HOLDER);
+      cfg_read(FLOOR_HELD_BASE + HOLDER, floor_held);
+      if (floor_held != 1)
+        unit_fail($sformatf("%s: FLOOR_HELD[40] reads %0d with its single buffer held, expected 1", case_name,
+                            floor_held));
+
+      // floor freed, H takes the reservation alone
+      void'(release_op(1, FLOOR_OP));
+      wait_idle(1, FLOOR_OP, 1000);
+      for (int attempt = 0; attempt < 50; attempt++) begin
+        cfg_read(FLOOR_HELD_BASE + HOLDER, floor_held);
+        if (floor_held == 0)
+          break;
+        tick(20);
+      end
+      refusals(HOLDER, urgent_refusals);
+      tick(TAKE_CYCLES);
+      refusals(HOLDER, later_refusals);
+      if (floor_held != 0 || later_refusals == urgent_refusals || issued(HOLDER, 0)) begin
+        unit_fail($sformatf("%s: reservation not taken before E and the stream start: FLOOR_HELD[40] reads %0d after its single buffer was freed, holder refused %0d times in the next %0d cycles",
+                            case_name, floor_held, later_refusals - urgent_refusals, TAKE_CYCLES));
+        close_case();
+        return;
+      end
+      note($sformatf("%s: holder refused %0d times with its floor free and no other request", case_name,
+                     later_refusals - urgent_refusals));
+
+      // neither E nor the stream passes the holder
       steer(HOLDER, 3);
       await_all();
+      log_issues = 1;
+      issue_order.delete();
       traffic_ops(3, STREAM_OPS);
       completion_low = 5;
       completion_high = 30;
       traffic_on = 1;
-      await_urgent(HOLDER);
-
-      // neither E nor the stream passes the holder
-      log_issues = 1;
-      issue_order.delete();
       start_step(PROBE, 0, ONE_BUFFER, 1);
       tick(LONG_HOLD_CYCLES);
       for (int op = 0; op < 3; op++)
