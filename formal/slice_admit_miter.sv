@@ -124,6 +124,7 @@ module slice_admit_miter
       end
       assume (rtl.credits == mutant.credits);
       assume (rtl.request_pointer == mutant.request_pointer);
+      assume (rtl.issue_pointer == mutant.issue_pointer);
       assume (rtl.deferred == mutant.deferred);
       assume (rtl.deferred_count == mutant.deferred_count);
       assume (rtl.deferred_pointer == mutant.deferred_pointer);
@@ -157,6 +158,9 @@ module slice_admit_miter
         assume (rtl.g_entry[i].peer == mutant.g_entry[i].peer);
         assume (rtl.g_entry[i].tag == mutant.g_entry[i].tag);
         assume (rtl.g_entry[i].u_gate.u_icg.enable_latch == mutant.g_entry[i].u_gate.u_icg.enable_latch);
+        assume (rtl.g_entry[i].handle == mutant.g_entry[i].handle);
+        assume (rtl.g_entry[i].floor == mutant.g_entry[i].floor);
+        assume (rtl.g_entry[i].u_grant_gate.u_icg.enable_latch == mutant.g_entry[i].u_grant_gate.u_icg.enable_latch);
       end
     end
   end
@@ -207,6 +211,7 @@ module slice_admit_miter
   always_comb begin
     same_credits: assert (rtl.credits == mutant.credits);
     same_request_pointer: assert (rtl.request_pointer == mutant.request_pointer);
+    same_issue_pointer: assert (rtl.issue_pointer == mutant.issue_pointer);
     same_deferred: assert (rtl.deferred == mutant.deferred);
     same_deferred_pointer: assert (rtl.deferred_pointer == mutant.deferred_pointer);
     same_reserved: assert (rtl.reserved == mutant.reserved);
@@ -228,6 +233,10 @@ module slice_admit_miter
                                    mutant.g_entry[i].count, mutant.g_entry[i].seq, mutant.g_entry[i].kind,
                                    mutant.g_entry[i].peer, mutant.g_entry[i].tag});
       same_entry_latch: assert (rtl.g_entry[i].u_gate.u_icg.enable_latch == mutant.g_entry[i].u_gate.u_icg.enable_latch);
+      same_entry_grant: assert ({rtl.g_entry[i].handle, rtl.g_entry[i].floor}
+                                == {mutant.g_entry[i].handle, mutant.g_entry[i].floor});
+      same_grant_latch: assert (rtl.g_entry[i].u_grant_gate.u_icg.enable_latch
+                                == mutant.g_entry[i].u_grant_gate.u_icg.enable_latch);
     end
   end
 
