@@ -325,24 +325,35 @@ a cycle, naming the communicator, the buffer count (1 to 4) and the entry as
 ``alloc_tag``, and it takes entries that are ready to ask in round-robin
 order, so a refused step does not block the steps behind it. An entry waits for
 the answer to its request before it asks again. A step with a count of 0
-takes an entry but sends no request. A request takes a descriptor credit when
-it leaves, and a refusal gives the credit back, so a grant always finds one.
+takes an entry but sends no request.
+
+Each descriptor and each slice reply takes one of the slice's four descriptor
+credits when it is sent, and the credit comes back when the egress takes the
+word (``desc_credit``). A credit that comes back can be spent in the same
+cycle, so it serves again four cycles after its word was sent, and four
+credits carry one word a cycle. A request holds no credit, so none is held
+through the grant loop.
 
 - On a grant the unit writes the handles, their labels and the sequence
   number into ``ctx_hi`` and sends the step descriptor, and the entry frees.
+  A grant that finds no credit keeps its handles and labels in its entry,
+  which then waits for a credit like a step with a count of 0.
 - On a refusal for resources (status 0 or 3) the refusal count of the step
   grows by one, up to 4. With a count of 4 its requests are sent urgent
   (``alloc_urgent``).
 - On a busy answer (status 2) the step asks again without counting.
 
 The request, the descriptor of a step with a count of 0 and the descriptor
-of a granted step each leave the unit through one register. A step with a
+of a granted step each leave the unit through one register. The descriptor
+register takes a grant first, then a slice reply, then an entry that waits
+for a credit. A step with a
 count of 0 is therefore sent on ``desc_*`` in the cycle in which the same
 step with buffers would stand on ``alloc_*``, and a granted step's
 descriptor follows the slice's grant input register by one cycle.
 
-A step that is ready in P2 while no entry is free is marked in the 128-bit
-deferred vector, one bit an operation. When an entry frees and the vector is
+A step that is ready in P2 takes an entry that is free, or that frees in
+the same cycle, beyond those reserved for internal events (below). A step
+that is ready while there is none is marked in the 128-bit deferred vector, one bit an operation. When an entry frees and the vector is
 not empty, the next deferred step in round-robin order re-enters the pipeline
 at P0 as an internal event, ahead of the queue head, and the entry is reserved
 for it. A step that re-enters is already handed over and goes straight to its
@@ -353,8 +364,9 @@ The round robin runs over operation indices. The next step to re-enter is
 the deferred one with the lowest index above that of the step that
 re-entered last, or the lowest deferred index when none is above it. After
 a reset the search starts at operation 0. Every step takes the lowest free
-entry, and of the steps with a count of 0 that wait for a descriptor credit,
-the one in the lowest entry is sent first.
+entry. The entries that wait for a descriptor credit are sent in round-robin
+order of entry, as requests are, so that none waits behind the others for
+ever.
 
 While any step is deferred, a newly ready step is deferred behind it, and
 every step refused for resources, urgent or not, leaves its entry and goes
@@ -1704,12 +1716,15 @@ cycles.
        edge of ``bist_done``
      - 20,000 at most
 
-The bench prints each rate to three decimals and sign-off judges the
-printed figure, so a ``slice_events_per_cycle`` of 0.9995 passes as 1.000.
-The project's own port test ``make unit-slice-rate`` runs one slice alone
-with every completion 5 to 30 cycles after its descriptor, which gives
-bursts of completions, over 40 seeds, and compares the events taken in each
-window with its cycles exactly.
+The bench prints ``slice_events_per_cycle`` to five decimals, with the
+events and cycles of its window, and the other rates to three, and sign-off
+judges the printed figure. The project's own port test
+``make unit-slice-rate`` runs one slice alone with every completion 5 to 30
+cycles after its descriptor, which gives bursts of completions, over 160
+seeds of programs with waits of 2 to 3 and counts of 0 to 4, and 160 seeds
+each of two burstier shapes (waits of 0 to 1, and waits of 1 to 2 with
+counts of 1 to 4). It compares the events taken in each window with its
+cycles exactly and fails on any window below one event a cycle.
 
 The two pool figures come from a second phase of the workload run, with steps
 of three and four buffers and of one to four at random. Its counters are
@@ -1739,4 +1754,5 @@ the ports, 6 on every slice, in the RTL). This rests on the one register
 through which the admission unit sends each of the three (section Admission
 unit). A stage more on the request or grant side raises the figure, and one
 on the count-0 descriptor alone would lower it. The run fails when a slice
-counts more than 10.
+counts more than 10, or other than the RTL's 6, since on the idle engine a
+grant finds its credit and leaves from the grant register.
