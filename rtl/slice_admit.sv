@@ -59,6 +59,7 @@ module slice_admit
   localparam logic [1:0] ENTRY_REQUESTED = 2'd2;
   localparam logic [1:0] ENTRY_GRANTED = 2'd3;
   localparam logic [2:0] URGENT_REFUSALS = 3'd4;
+  localparam int HELD_LIMIT = 7;
 
   // ENTRIES
   logic [1:0]  entry_state [ENTRIES];
@@ -78,6 +79,7 @@ module slice_admit
   logic [ENTRIES-1:0] wants_request;
   logic [ENTRIES-1:0] wants_issue;
   logic [3:0]         free_total;
+  logic [3:0]         held_total;             // requested, or granted and waiting for a credit
   logic [2:0]         push_target;
   logic [3:0]         reserved;               // free entries promised to internal events in flight
   logic               room;
@@ -94,8 +96,10 @@ module slice_admit
         push_target = 3'(i);
       end
     end
+    held_total = 4'd0;
     for (int i = 0; i < ENTRIES; i++) begin
       free_total = free_total + {3'd0, entry_free[i]};
+      held_total = held_total + {3'd0, entry_state[i] == ENTRY_REQUESTED || entry_state[i] == ENTRY_GRANTED};
     end
   end
 
@@ -178,7 +182,9 @@ module slice_admit
   // DESCRIPTOR SLOT AND CREDITS
   // A descriptor takes its credit when it is sent. A grant that finds no
   // credit keeps its handles in the entry and is sent like a step with a
-  // count of 0.
+  // count of 0. At most seven entries are held between request and send:
+  // six requests cover the grant loop at one a cycle, and more would only
+  // hold pool buffers that the descriptor stream cannot carry yet.
   logic [2:0] credits;
   logic       credit_at_hand;
   logic       grant_send;
@@ -194,7 +200,7 @@ module slice_admit
   assign reply_send = reply_valid && !grant_ok && credit_at_hand && !bist_sel;
   assign issue_send = issue_any && !grant_ok && !reply_valid && credit_at_hand && !bist_sel;
   assign slot_taken = grant_send || reply_send || issue_send;
-  assign request_send = request_any && !bist_sel;
+  assign request_send = request_any && !bist_sel && held_total < 4'(HELD_LIMIT);
   assign reply_taken = reply_send;
 
   always_ff @(posedge clk) begin
