@@ -348,10 +348,14 @@ unit-held:
 UNIT_DESIGN_1G := $(ECO_DIR)/tinos_cpe_1g.json
 
 unit-reservation: $(ECO_SRC)/.done
-	UNIT_DESIGN=$(UNIT_DESIGN_1G) scripts/unit_test.sh pool_reservation
+	UNIT_DESIGN=$(UNIT_DESIGN_1G) scripts/unit_test.sh pool_reservation $(UNIT_PATCH)
+
+# Three program shapes, each over seeds 1 to 160 in runs of at most 54.
+SLICE_RATE_RUNS := $(foreach shape,0 1 2,$(foreach seeds,1:54 55:108 109:160, \
+	+shape=$(shape) +first_seed=$(word 1,$(subst :, ,$(seeds))) +last_seed=$(word 2,$(subst :, ,$(seeds)));))
 
 unit-slice-rate: $(ECO_SRC)/.done
-	UNIT_DESIGN=$(UNIT_DESIGN_1G) scripts/unit_test.sh slice_rate $(UNIT_PATCH)
+	UNIT_DESIGN=$(UNIT_DESIGN_1G) UNIT_RUNS="$(SLICE_RATE_RUNS)" scripts/unit_test.sh slice_rate $(UNIT_PATCH)
 
 # FORMAL PROOF
 # The send bound of the ingress lanes and the range of the event queue

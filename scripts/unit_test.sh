@@ -69,17 +69,47 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 
 # SIMULATION
 # The simulator's summary would follow the verdict, so it is turned off.
-# A run that outlasts UNIT_SECONDS is stopped and fails.
-log=$out/$unit.log
-status=0
-timeout "${UNIT_SECONDS:-900}" "$out/obj/tb" +verilator+quiet "${plusargs[@]}" > "$log" 2>&1 || status=$?
-if [ "$status" -eq 124 ]; then
-  echo "unit_test: $unit stopped after ${UNIT_SECONDS:-900} s" >&2
+# A run that outlasts UNIT_SECONDS is stopped and fails. UNIT_RUNS may
+# split the test into runs of its own plusargs, separated by ';', four at a
+# time, each with its own log and verdict, since the bench stops any run
+# after a fixed number of cycles.
+IFS=';' read -r -a runs <<< "${UNIT_RUNS:-}"
+if [ "${#runs[@]}" -eq 0 ]; then
+  runs=("")
 fi
+simulate() {
+  local log=$1
+  shift
+  local status=0
+  timeout "${UNIT_SECONDS:-900}" "$out/obj/tb" +verilator+quiet "${plusargs[@]}" "$@" > "$log" 2>&1 || status=$?
+  if [ "$status" -eq 124 ]; then
+    echo "unit_test: $log stopped after ${UNIT_SECONDS:-900} s" >&2
+  fi
+  echo "$status" > "$log.status"
+}
+logs=()
+for index in "${!runs[@]}"; do
+  log=$out/$unit.log
+  if [ "${#runs[@]}" -gt 1 ]; then
+    log=$out/$unit.$index.log
+  fi
+  logs+=("$log")
+  read -r -a run_args <<< "${runs[$index]}"
+  simulate "$log" "${run_args[@]}" &
+  if (( (index + 1) % 4 == 0 )); then
+    wait
+  fi
+done
+wait
 
 # VERDICT
-grep -E '^(mismatch|UNIT)' "$log" || true
-if [ "$status" -ne 0 ] || grep -qE '^(%Error|%Fatal|UNIT FAIL)' "$log" || [ "$(tail -1 "$log")" != "UNIT PASS" ]; then
-  echo "unit_test: $unit failed${case_patch:+ on $case_patch}, see $log" >&2
-  exit 1
-fi
+failed=0
+for log in "${logs[@]}"; do
+  grep -E '^(mismatch|UNIT|SUMMARY)' "$log" || true
+  if [ "$(cat "$log.status" 2>/dev/null)" != 0 ] || grep -qE '^(%Error|%Fatal|UNIT FAIL)' "$log" \
+     || [ "$(tail -1 "$log")" != "UNIT PASS" ]; then
+    echo "unit_test: $unit failed${case_patch:+ on $case_patch}, see $log" >&2
+    failed=1
+  fi
+done
+exit $failed

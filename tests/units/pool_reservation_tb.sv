@@ -11,6 +11,7 @@ package pool_reservation_pkg;
   localparam int PROBE = 42;               // E, slice 3
   localparam int FOUR_BUFFERS = 4;         // step-table entries in every slice
   localparam int ONE_BUFFER = 5;
+  localparam int GRANT_LATENCY_RTL = 6;    // uncontended, specification section Grant latency
   localparam int LATENCY_MARGIN = 4;       // a lost arbitration adds 7 to the uncontended 6
   localparam int WATCH_CYCLES = 3000;      // below the bench's watchdog
   localparam int REGAIN_LIMIT = 300;       // holder granted once it fits again
@@ -122,6 +123,12 @@ package pool_reservation_pkg;
                one_buffer - no_buffer, one_buffer, no_buffer);
       if (one_buffer - no_buffer > GRANT_LATENCY_LIMIT)
         unit_fail($sformatf("uncontended grant latency of %0d cycles", one_buffer - no_buffer));
+
+      // On the idle engine a grant finds its descriptor credit and leaves
+      // from the grant register, so a longer figure means a grant held back.
+      if (one_buffer - no_buffer != GRANT_LATENCY_RTL)
+        unit_fail($sformatf("uncontended grant latency of %0d cycles, where the RTL takes %0d", one_buffer - no_buffer,
+                            GRANT_LATENCY_RTL));
     endtask
 
     function int latency_bound();

@@ -6,9 +6,6 @@ package slice_rate_pkg;
   import cpe_bench_pkg::*;
   import cpe_unit_bench_pkg::*;
 
-  localparam int RATE_SEEDS = 160;         // waits 2 to 3, counts 0 to 4
-  localparam int BURST_SEEDS = 160;        // each of the two burstier shapes
-  localparam longint SEED_CYCLE_LIMIT = 10000;
   localparam int PROGRAMS = 8;
   localparam int PROGRAM_STEPS = 16;
   localparam int WARM_CYCLES = 800;
@@ -109,7 +106,7 @@ package slice_rate_pkg;
     // ONE PROGRAM SHAPE
     // The worst window is the one with the fewest events a cycle, compared
     // by cross products to keep the count exact.
-    task run_shape(int seeds, int wait_low, int wait_high, int count_low, int count_high);
+    task run_shape(int first_seed, int last_seed, int wait_low, int wait_high, int count_low, int count_high);
       string shape;
       longint events;
       longint cycles;
@@ -123,7 +120,7 @@ package slice_rate_pkg;
       worst_cycles = 0;
       worst_seed = 0;
       slow = 0;
-      for (int seed_value = 1; seed_value <= seeds; seed_value++) begin
+      for (int seed_value = first_seed; seed_value <= last_seed; seed_value++) begin
         if (seeds_run > 0) begin
           core_reset(10, 0);
           await_ready();
@@ -140,21 +137,33 @@ package slice_rate_pkg;
       end
       worst = $sformatf("%0d events in %0d cycles (%0.5f, seed %0d)", worst_events, worst_cycles,
                         real'(worst_events) / real'(worst_cycles), worst_seed);
-      summaries.push_back($sformatf("%s: %0d of %0d seeds below one event a cycle, the worst %s", shape, slow, seeds,
-                                    worst));
+      summaries.push_back($sformatf("SUMMARY %s, seeds %0d to %0d: %0d below one event a cycle, the worst %s", shape,
+                                    first_seed, last_seed, slow, worst));
     endtask
 
-    // The bench stops a run after CYCLE_LIMIT cycles, about 60 seeds of
-    // 6,500 cycles each, so the limit is raised to 10,000 cycles a seed.
+    // One program shape over a range of seeds, from the plusargs. The bench
+    // stops any run after CYCLE_LIMIT cycles, about 60 seeds of 6,500
+    // cycles, so make splits the seeds over several runs.
     task run_slice_rate();
-      cycle_limit = SEED_CYCLE_LIMIT * (RATE_SEEDS + 2 * BURST_SEEDS);
+      int shape;
+      int first_seed;
+      int last_seed;
+      shape = 0;
+      first_seed = 1;
+      last_seed = 40;
+      void'($value$plusargs("shape=%d", shape));
+      void'($value$plusargs("first_seed=%d", first_seed));
+      void'($value$plusargs("last_seed=%d", last_seed));
       power_up();
       fork
         feeder();
       join_none
-      run_shape(RATE_SEEDS, 2, 3, 0, 4);
-      run_shape(BURST_SEEDS, 0, 1, 0, 4);
-      run_shape(BURST_SEEDS, 1, 2, 1, 4);
+      case (shape)
+        0: run_shape(first_seed, last_seed, 2, 3, 0, 4);
+        1: run_shape(first_seed, last_seed, 0, 1, 0, 4);
+        2: run_shape(first_seed, last_seed, 1, 2, 1, 4);
+        default: unit_fail($sformatf("no program shape %0d", shape));
+      endcase
       foreach (summaries[i])
         $display("%s", summaries[i]);
       finish();
