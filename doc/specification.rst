@@ -332,7 +332,10 @@ credits when it is sent, and the credit comes back when the egress takes the
 word (``desc_credit``). A credit that comes back can be spent in the same
 cycle, so it serves again four cycles after its word was sent, and four
 credits carry one word a cycle. A request holds no credit, so none is held
-through the grant loop.
+through the grant loop. At most seven entries are requested or hold a
+grant that waits for a credit: six requests cover the grant loop at one a
+cycle, and more would only hold pool buffers that the descriptor stream
+cannot carry yet.
 
 - On a grant the unit writes the handles, their labels and the sequence
   number into ``ctx_hi`` and sends the step descriptor, and the entry frees.
@@ -1716,9 +1719,9 @@ cycles.
        edge of ``bist_done``
      - 20,000 at most
 
-The bench prints ``slice_events_per_cycle`` to five decimals, with the
-events and cycles of its window, and the other rates to three, and sign-off
-judges the printed figure. The project's own port test
+The bench prints each rate to three decimals and sign-off judges the
+printed figure, so a ``slice_events_per_cycle`` of 0.9995 passes as 1.000.
+The project's own port test
 ``make unit-slice-rate`` runs one slice alone with every completion 5 to 30
 cycles after its descriptor, which gives bursts of completions, over 160
 seeds of programs with waits of 2 to 3 and counts of 0 to 4, and 160 seeds
@@ -1754,5 +1757,7 @@ the ports, 6 on every slice, in the RTL). This rests on the one register
 through which the admission unit sends each of the three (section Admission
 unit). A stage more on the request or grant side raises the figure, and one
 on the count-0 descriptor alone would lower it. The run fails when a slice
-counts more than 10, or other than the RTL's 6, since on the idle engine a
-grant finds its credit and leaves from the grant register.
+counts more than 10. The project's port test of the starvation reservation
+also measures it, on slice 3, and fails on any figure other than the RTL's
+6, since on the idle engine a grant finds its credit and leaves from the
+grant register.
