@@ -15,7 +15,9 @@ by the bench, by reading its limits and by the ECO's hold comparison. Items
 30 to 33 are the findings of the review of the plan for release 1.3's spare
 cells, and items 34 to 37 were found by its builds and checks (run record
 R31). Items 38 and 39 are the findings of the review of release 1.4's mends,
-on a bench of the pool alone (run record R32). Later work that changes the
+on a bench of the pool alone (run record R32). Items 40 to 43 come from the
+review of release 1.5's admission unit and from its bench runs (run record
+R33). Later work that changes the
 architecture is reviewed in the same way and added to this table.
 
 The names are those of the specification (Tinos-CPE specification). Each run
@@ -458,6 +460,60 @@ Verilator and in the four-state simulator.
        cycle by cycle
      - the one cycle that seed 11 loses goes to a deferred step, none to
        the free queue
+   * - 40
+     - Once grants wait in their entries for descriptor credits, sending
+       the lowest ready entry first starves the high entries. In the
+       workload's saturation phase on 32 communicators, 20 runs of the
+       earlier communicators were still going 10,000 cycles after their
+       traffic stopped.
+     - major
+     - Entries that wait for a credit are sent in round-robin order of
+       entry, as requests are.
+     - the bench's ``workload`` run
+     - pass
+   * - 41
+     - With no limit on held entries, all four slices on one descriptor
+       stream keep every entry requested or parked, so the pool sees no
+       request in the cycle after each register reply takes a descriptor
+       slot. The bench reads ``ALLOC_WAIT`` and ``ALLOC_GRANTS`` seven
+       cycles apart, and its long window then read 33,995 grants in 33,994
+       waiting cycles on each of 12 seeds.
+     - major
+     - At most seven entries are requested or hold a grant that waits for a
+       credit. Six requests cover the grant loop at one a cycle.
+     - the bench's ``workload`` run on seeds 1 to 12; ``make
+       unit-slice-rate``
+     - pass, 33,995 and 33,995 on every seed as in release 1.4; a limit of
+       six leaves 119 of 160 seeds below one event a cycle with waits of
+       0 to 1
+   * - 42
+     - The reservation case "holder's own floor in use" assumed that the
+       holder takes the reservation before the probe step E and the stream
+       of its own communicator. The holder can take it only at a refusal
+       that finds its floor free, and urgent stream steps or E can take it
+       first, which is allowed. The old case passed 4 of 12 seeds on either
+       admission unit.
+     - minor
+     - The case holds the floor with one buffer of the holder's
+       communicator while the holder becomes urgent, frees it, and checks
+       that the holder is refused again with no other request at the pool
+       before E and the stream start.
+     - ``make unit-reservation``
+     - pass on 12 of 12 seeds on either admission unit; both faulty pools
+       of item 38 still fail it
+   * - 43
+     - The take of the reservation uses the floor part of the decision,
+       while keeping it uses the whole floor. Single-buffer steps of the
+       holder's own communicator that hold its floor can keep a multi-buffer
+       request from the reservation for as long as their timing lines up,
+       and no rule bounds that wait.
+     - minor
+     - None in release 1.5. A take judged with the whole floor, as the
+       keep is, passed ``make unit-reservation`` in a trial of the pool and
+       would change the interface note's rule, so it waits for a release
+       that may change the pool.
+     - ``make unit-reservation`` traces
+     - open
 
 The review also recomputed these budgets and found them to hold: slice area
 at 54%, the 5:1 outline, the slice pins on one 88 um edge of M4, the M6 tracks
