@@ -38,24 +38,24 @@ cpe_slice_1g,synth_cells,12712
 cpe_slice_1g,timed_endpoints,25923
 cpe_slice_1g,wire_length_um,110995
 cpe_slice_1g_spares,bench_bist_cycles,2630
-cpe_slice_1g_spares,bench_cycles,57660
+cpe_slice_1g_spares,bench_cycles,57491
 cpe_slice_1g_spares,bench_events_per_cycle,4
 cpe_slice_1g_spares,bench_grant_latency_cycles,6
 cpe_slice_1g_spares,bench_pool_allocs_per_cycle,1
 cpe_slice_1g_spares,bench_pool_frees_per_cycle,1
 cpe_slice_1g_spares,bench_slice_events_per_cycle,1
-cpe_slice_1g_spares,cell_area_um2,2581.08
+cpe_slice_1g_spares,cell_area_um2,2813.25
 cpe_slice_1g_spares,core_area_um2,6426.16
 cpe_slice_1g_spares,die_area_um2,6778.65
 cpe_slice_1g_spares,excepted_endpoints,0
 cpe_slice_1g_spares,exceptions,3
-cpe_slice_1g_spares,hold_slack_ns,0.001768
+cpe_slice_1g_spares,hold_slack_ns,0.009037
 cpe_slice_1g_spares,period_ns,1
-cpe_slice_1g_spares,power_mw,30.1684
-cpe_slice_1g_spares,setup_slack_ns,0.10206
-cpe_slice_1g_spares,synth_cells,12821
-cpe_slice_1g_spares,timed_endpoints,25963
-cpe_slice_1g_spares,wire_length_um,113356
+cpe_slice_1g_spares,power_mw,30.3041
+cpe_slice_1g_spares,setup_slack_ns,0.087202
+cpe_slice_1g_spares,synth_cells,13512
+cpe_slice_1g_spares,timed_endpoints,28695
+cpe_slice_1g_spares,wire_length_um,119648
 tinos_cpe,bench_bist_cycles,2628
 tinos_cpe,bench_cycles,54201
 tinos_cpe,bench_events_per_cycle,4
@@ -97,25 +97,25 @@ tinos_cpe_1g,synth_cells,42164
 tinos_cpe_1g,timed_endpoints,87539
 tinos_cpe_1g,wire_length_um,628848
 tinos_cpe_1g_spares,bench_bist_cycles,2630
-tinos_cpe_1g_spares,bench_cycles,57660
+tinos_cpe_1g_spares,bench_cycles,57491
 tinos_cpe_1g_spares,bench_events_per_cycle,4
 tinos_cpe_1g_spares,bench_grant_latency_cycles,6
 tinos_cpe_1g_spares,bench_pool_allocs_per_cycle,1
 tinos_cpe_1g_spares,bench_pool_frees_per_cycle,1
 tinos_cpe_1g_spares,bench_slice_events_per_cycle,1
-tinos_cpe_1g_spares,cell_area_um2,9777.97
+tinos_cpe_1g_spares,cell_area_um2,9834.24
 tinos_cpe_1g_spares,core_area_um2,37126.7
 tinos_cpe_1g_spares,die_area_um2,46621
 tinos_cpe_1g_spares,excepted_endpoints,108
 tinos_cpe_1g_spares,exceptions,9
-tinos_cpe_1g_spares,hold_slack_ns,0.008207
+tinos_cpe_1g_spares,hold_slack_ns,0.008019
 tinos_cpe_1g_spares,max_delays_ns,1
 tinos_cpe_1g_spares,period_ns,1
-tinos_cpe_1g_spares,power_mw,188.345
-tinos_cpe_1g_spares,setup_slack_ns,0.049904
+tinos_cpe_1g_spares,power_mw,188.847
+tinos_cpe_1g_spares,setup_slack_ns,0.04287
 tinos_cpe_1g_spares,synth_cells,43813
-tinos_cpe_1g_spares,timed_endpoints,94352
-tinos_cpe_1g_spares,wire_length_um,686842
+tinos_cpe_1g_spares,timed_endpoints,94354
+tinos_cpe_1g_spares,wire_length_um,699207
 tinos_cpe_eco,bench_bist_cycles,2628
 tinos_cpe_eco,bench_cycles,57473
 tinos_cpe_eco,bench_events_per_cycle,4
