@@ -100,10 +100,13 @@ $(BUILD)/$(or $(6),$(1))/$(2).stamp: $(3) $(TOOL_VERSIONS) FORCE
 	fi
 endef
 
+# Every stage reads the hardened blocks' views too, and their timing
+# views change nothing in the previous stage's database, so they are
+# hashed with each stage.
 #   $(call layout_stage,LEVEL,STAGE,PREVIOUS STAGE,SCRIPT,OTHER INPUTS)
 define layout_stage
-$(call stage,$(1),$(2),$(BUILD)/$(1)/$(3).stamp $(call flow_setup,$(1)) $(4) $(5),\
-	$(BUILD)/$(1)/$(3).odb $(call flow_setup,$(1)) $(4) $(5),\
+$(call stage,$(1),$(2),$(BUILD)/$(1)/$(3).stamp $(call flow_setup,$(1)) $(4) $(5) $(BLOCK_VIEWS_$(1)),\
+	$(BUILD)/$(1)/$(3).odb $(call flow_setup,$(1)) $(4) $(5) $(BLOCK_VIEWS_$(1)),\
 	$(call layout,$(4)))
 endef
 
@@ -124,8 +127,8 @@ $(call layout_stage,$(1),9_hold,8_clock,flow/lib/hold.tcl,flow/$(1)/clock.tcl)
 $(call layout_stage,$(1),10_route,9_hold,flow/lib/route.tcl,flow/$(1)/clock.tcl)
 $(call layout_stage,$(1),11_eco,10_route,flow/lib/eco.tcl,flow/$(1)/eco.tcl)
 $(call layout_stage,$(1),12_finish,11_eco,flow/lib/finish.tcl,flow/lib/gds_merge.py $(BLOCK_GDS_$(1)))
-$(foreach corner,$(VIEW_CORNERS),$(call stage,$(1),views_$(corner),$(BUILD)/$(1)/12_finish.stamp $(call flow_setup,$(1)) flow/lib/views.tcl constraints/$(call constraint_of,$(1)).views.sdc,\
-	$(BUILD)/$(1)/final.odb $(call flow_setup,$(1)) flow/lib/views.tcl constraints/$(call constraint_of,$(1)).views.sdc,\
+$(foreach corner,$(VIEW_CORNERS),$(call stage,$(1),views_$(corner),$(BUILD)/$(1)/12_finish.stamp $(call flow_setup,$(1)) flow/lib/views.tcl constraints/$(call constraint_of,$(1)).views.sdc $(BLOCK_VIEWS_$(1)),\
+	$(BUILD)/$(1)/final.odb $(call flow_setup,$(1)) flow/lib/views.tcl constraints/$(call constraint_of,$(1)).views.sdc $(BLOCK_VIEWS_$(1)),\
 	CORNER=$(corner) $(call layout,flow/lib/views.tcl))
 )
 $(call stage,$(1),ir,$(BUILD)/$(1)/12_finish.stamp $(call flow_setup,$(1)) flow/lib/ir.tcl $(BLOCK_POWER_$(1)),\
