@@ -9,13 +9,13 @@ the run that measured them (see ``runs/``).
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.4 under
-``build/handoff/release_1_4``, one folder a level (``tinos_cpe/`` and
+``make handoff`` writes the views of release 1.5 under
+``build/handoff/release_1_5``, one folder a level (``tinos_cpe/`` and
 ``cpe_slice/``), from the committed sources. The views of releases 1.0 to
 1.3 have the same files and are written by ``make handoff`` at commit
-342a2ee (sections Release 1.1, Release 1.2 and Release 1.3). A rebuild from
-a clean clone gave the same files byte for byte (run R20 for release 1.0,
-R32 for release 1.4).
+342a2ee, and those of release 1.4 at commit 4b36754 (sections Release 1.1
+to Release 1.4). A rebuild from a clean clone gave the same files byte for
+byte (run R20 for release 1.0, R32 for release 1.4, R33 for release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +55,7 @@ memory provider, and their timing rests on typical-only views derated by
 Hand-off tables
 ---------------
 
-``make handoff`` writes these beside the level folders of release 1.4. Each script reads
+``make handoff`` writes these beside the level folders of release 1.5. Each script reads
 the final databases, netlists and constraints as the flow does and copies
 no figure by hand. The scripts marked as checks exit 1, and stop ``make``,
 on a disagreement (bad inputs in ``tests/cases``). Their logs are in
@@ -318,7 +318,8 @@ Release 1.4 is release 1.3 with three mends, built anew at both levels from
 the mended sources and constraints with release 1.3's settings, outline and
 pins. Only release 1.4 carries the mends; releases 1.0 to 1.3 keep the
 faults below, and a chip on one of them should move to release 1.4 (the 1
-GHz grade) or keep to the rules that avoid them.
+GHz grade) or to release 1.5, which carries them too, or keep to the rules
+that avoid them.
 
 - The starvation reservation is released when its holder's shared part,
   with its whole floor free, no longer fits with nothing else held, and no
@@ -339,9 +340,9 @@ GHz grade) or keep to the rules that avoid them.
   ``func`` too; on release 1.3's slice one of those paths, never timed, had
   -3.6 ps in ``func`` at SS.
 
-One slice alone still falls short of one event a cycle in a few windows
-under bursts of completions; the README lists this miss with its figure.
-What differs from release 1.3, on the layouts of run R32:
+In release 1.4 one slice alone still falls short of one event a cycle in a
+few windows under bursts of completions, which release 1.5 mends. What
+differs from release 1.3, on the layouts of run R32:
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +378,65 @@ DEFs in ``flow/drop_in``. For the chip, release 1.4 needs what release 1.3
 needs, but for the IR share: the block takes 1.700% of ``VDD`` and 1.761%
 of ``VSS`` by the IR budget (slice and top added), which leaves the chip's
 grid and bumps 1.300% and 1.239%. Its power at TT with the workload's
-activity is 188.3 mW (sign-off, R32). A metal-only
-change starts from release 1.4's spare cell maps and routed databases, as
-section Release 1.3 describes for that release.
+activity is 188.3 mW (sign-off, R32).
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with a mended admission unit in the slice, built
+anew at both levels from the mended sources with release 1.4's settings,
+outline and pins. The slice's pins, its entry count and the pool are
+unchanged, and so is every port rule of the interface note.
+
+- A descriptor takes its credit when it is sent, not when its request
+  leaves, and a grant that finds no credit waits in its entry (specification,
+  section Admission unit). In releases 1.0 to 1.4 a request holds its credit
+  through the grant loop, so four credits carry about 0.4 steps a cycle,
+  and one slice alone under bursts of completions falls short of one event
+  a cycle: release 1.4's unit leaves 8 of 160 windows below in the
+  project's rate test, and every window with programs that wait for 0 or 1
+  arrivals.
+- A returning credit can be spent in its own cycle, an entry freed in a
+  cycle takes the step decided in it, entries that wait for a credit are
+  sent round robin, and at most seven entries are requested or hold a
+  waiting grant.
+
+Every step's descriptor still follows its grant by one cycle when a credit
+is at hand, which it always is for one slice alone at full rate, so the
+grant latency is 6 cycles as before. When the four slices share a full
+descriptor stream, a grant can wait in its entry for its credit, and it then
+holds its pool buffers for those cycles. What differs from release 1.4, on
+the layouts of run R33:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - change from release 1.4
+   * - ``tinos_cpe.lef``, ``cpe_slice.lef``
+     - none: byte for byte the same files, release 1.3's
+   * - ``tinos_cpe.gds``, ``cpe_slice.gds``
+     - new layouts inside the same outlines, with the same spare groups
+   * - ``tinos_cpe.v``, ``cpe_slice.v``
+     - new netlists of the same modules and ports; the slice holds
+       17,883 cells against 16,441 (the admission entries keep a
+       grant's handles), the top 62,928 against 62,329, spares included
+   * - ``*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``, ``*.spef``
+     - written from the new layouts, with the same pins
+   * - ``constraints/``
+     - unchanged
+   * - ``scan_chains.tsv``, ``scan_flops.tsv``
+     - the same 37 chains on the same pins, 767 to 800 flops long
+   * - ``spare_cells_tinos_cpe.tsv``, ``spare_cells_cpe_slice.tsv``
+     - new maps of the new layouts, in the same format
+
+For the chip, release 1.5 needs what release 1.4 needs, but for the IR
+share: the block takes 1.567% of ``VDD`` and 1.692% of ``VSS`` by the IR
+budget, which leaves the chip's grid and bumps 1.433% and 1.308%. Its
+power at TT with the workload's activity is 188.9 mW (sign-off, R33). A
+metal-only change starts from release 1.5's spare cell maps and routed
+databases, as section Release 1.3 describes for that release.
 
 What the chip must give the block
 ---------------------------------
@@ -582,5 +639,6 @@ Open items
 Release 1.0 is signed off at both levels (run R28). Releases 1.1 to 1.3
 are signed off as the README states, with their runs. Release 1.4 gives
 SIGNOFF PASS at both levels (run R32) and passes every check of the
-project's own but one, one slice's rate under bursts of completions, which
-stands in ``signoff/pending``. The README lists what the checks leave out.
+project's own but one, one slice's rate under bursts of completions.
+Release 1.5 gives SIGNOFF PASS at both levels and passes every check of the
+project's own (run R33). The README lists what the checks leave out.

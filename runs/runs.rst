@@ -718,3 +718,49 @@ area for a synthesis run.
      - 0
      - 9,778.0
      - ``r32_release_1_4_mends.rst``
+   * - R33
+     - ``cpe_slice_1g_spares``
+     - first build of the mended admission unit without the hold limit;
+       the whole run with --record stopped at the lock check, the bench
+       having been edited, and the bench edit was taken out
+     - 92.6 (ECO stage)
+     - 0
+     - 7.4 (ECO stage)
+     -
+     -
+     -
+     - ``r33_release_1_5_admission.rst``
+   * - R33
+     - ``tinos_cpe_1g_spares``
+     - the working build's top, laid out on the first slice's views since
+       its stages after the floorplan did not hash them; sign-off with
+       --record, PASS; set aside for the release run's clean build
+     - 42.9
+     - 0
+     - 8.0
+     - 0 (17)
+     - 0
+     - 9,834.2
+     - ``r33_release_1_5_admission.rst``
+   * - R33
+     - ``cpe_slice_1g_spares``
+     - release 1.5's slice, the admission unit mended, release 1.3's pins,
+       sign-off with the release bars, PASS
+     - 87.2
+     - 0
+     - 9.0
+     - 0 (1)
+     - 0
+     - 2,813.3
+     - ``r33_release_1_5_admission.rst``
+   * - R33
+     - ``tinos_cpe_1g_spares``
+     - release 1.5's top, on that slice, sign-off with the release bars,
+       PASS
+     - 56.8
+     - 0
+     - 8.7
+     - 0 (40)
+     - 0
+     - 9,799.2
+     - ``r33_release_1_5_admission.rst``
