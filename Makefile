@@ -347,7 +347,8 @@ unit-held:
 
 # The starvation reservation and the rate of one slice alone, each at the
 # ports of the release's sources at the grade's period. UNIT_PATCH may name
-# a patch from tests/cases/slice_rate, on which the rate test fails.
+# a patch from tests/cases/unit_reservation or tests/cases/slice_rate, on
+# which the test fails.
 UNIT_DESIGN_1G := $(ECO_DIR)/tinos_cpe_1g.json
 
 unit-reservation: $(ECO_SRC)/.done

@@ -15,13 +15,10 @@ package slice_rate_pkg;
   class slice_rate_bench extends cpe_unit_bench;
     bit [31:0] backlog[$];                 // events of started runs not yet queued
     bit feeding;
-    int seeds_run;
-    string summaries[$];                   // one line for each program shape
 
     function new(virtual cpe_ports port);
       super.new(port);
       feeding = 0;
-      seeds_run = 0;
     endfunction
 
     // TRAFFIC
@@ -121,12 +118,11 @@ package slice_rate_pkg;
       worst_seed = 0;
       slow = 0;
       for (int seed_value = first_seed; seed_value <= last_seed; seed_value++) begin
-        if (seeds_run > 0) begin
+        if (seed_value > first_seed) begin
           core_reset(10, 0);
           await_ready();
         end
         run_seed(shape, seed_value, wait_low, wait_high, count_low, count_high, events, cycles);
-        seeds_run++;
         if (events < cycles)
           slow++;
         if (worst_seed == 0 || events * worst_cycles < worst_events * cycles) begin
@@ -137,8 +133,8 @@ package slice_rate_pkg;
       end
       worst = $sformatf("%0d events in %0d cycles (%0.5f, seed %0d)", worst_events, worst_cycles,
                         real'(worst_events) / real'(worst_cycles), worst_seed);
-      summaries.push_back($sformatf("SUMMARY %s, seeds %0d to %0d: %0d below one event a cycle, the worst %s", shape,
-                                    first_seed, last_seed, slow, worst));
+      $display("SUMMARY %s, seeds %0d to %0d: %0d below one event a cycle, the worst %s", shape, first_seed, last_seed,
+               slow, worst);
     endtask
 
     // One program shape over a range of seeds, from the plusargs. The bench
@@ -164,8 +160,6 @@ package slice_rate_pkg;
         2: run_shape(first_seed, last_seed, 1, 2, 1, 4);
         default: unit_fail($sformatf("no program shape %0d", shape));
       endcase
-      foreach (summaries[i])
-        $display("%s", summaries[i]);
       finish();
     endtask
   endclass
