@@ -373,17 +373,17 @@ tests is answered with status 1.
 Starvation reservation. A slice marks a request urgent after its step has been
 refused for resources four times. An urgent request that is refused for shared
 capacity takes the pool's single reservation when it is free and its shared
-part could be granted with nothing else held (``s <= W_eff``). A request whose
-shared part exceeds ``W_eff`` is refused until ``W_eff`` reaches its shared part
+part with its whole floor free fits with nothing else held
+(``n - min(n, F[c]) <= W_eff``). A request for which that part exceeds
+``W_eff`` is refused, and takes no reservation, until ``W_eff`` reaches it
 (configuration raises ``W`` or lowers a floor). While the reservation is held,
 only the holder and the requests of other communicators met wholly from
 their floor (``s = 0``) are granted, and no other request of the holder's
 communicator. The reservation is released when the pool decides a request of
-the holder and either grants it or finds that its shared part with its whole
-floor free, ``n - min(n, F[c])``, exceeds ``W_eff``, which a parity drop, a
-lowered ``W`` or a lowered floor can cause. The refusal that takes the
-reservation, and every later refusal of the holder that keeps it, is answered
-with status 3.
+the holder and either grants it or finds that the same part,
+``n - min(n, F[c])``, exceeds ``W_eff``, which a parity drop, a lowered ``W``
+or a lowered floor can cause. The refusal that takes the reservation, and
+every later refusal of the holder that keeps it, is answered with status 3.
 
 While any step of a slice waits in its deferred vector, the holder is the only
 step refused for resources that keeps its admission entry. Every other such

@@ -497,22 +497,23 @@ Starvation reservation
 
 A request for several shared buffers can otherwise be refused for ever while
 one-buffer requests take each buffer as it is freed. An urgent request that is
-refused for shared capacity takes the single pool reservation when it is free.
-While the reservation is held, only the holder and requests met wholly from
-their floor are granted, and no other request of the holder's communicator
-(``reserve_comm``), so ``S`` and that communicator's ``Hf`` can only fall
-until the holder fits. The pool tests the holder again each time it decides
-one of the holder's requests. The reservation is released when that request
-is granted, or when its shared part with its whole floor free,
-``n - min(n, F[c])``, no longer fits with nothing else held: a parity drop or
-a lowered ``W`` shrinks ``W_eff``, and a lowered floor shrinks that floor
-part, so the holder could never be granted. A floor part that is short only
-because the communicator's floor is in use does not release it, since the
-floor comes back. A holder released so is refused with status 0 and cannot
-take the reservation again until its shared part fits. The pool answers the
-refusal that takes the reservation and every later refusal of a holder that
-keeps it with status 3, and the slice keeps that step in its admission entry
-(section Admission unit).
+refused for shared capacity takes the single pool reservation when it is free
+and its shared part with its whole floor free, ``n - min(n, F[c])``, fits with
+nothing else held. While the reservation is held, only the holder and
+requests met wholly from their floor are granted, and no other request of the
+holder's communicator (``reserve_comm``), so ``S`` and that communicator's
+``Hf`` can only fall until the holder fits. The pool tests the holder again
+each time it decides one of the holder's requests. The reservation is released when that request
+is granted, or when that same part no longer fits with nothing else held: a
+parity drop or a lowered ``W`` shrinks ``W_eff``, and a lowered floor shrinks
+that floor part, so the holder could never be granted. A floor part that is
+short only because the communicator's own steps hold its floor neither keeps a
+request from taking the reservation nor releases it, since that floor comes
+back. A holder released so is refused with status 0 and cannot take the
+reservation again until that part fits. The pool answers the refusal that
+takes the reservation and every later refusal of a holder that keeps it with
+status 3, and the slice keeps that step in its admission entry (section
+Admission unit).
 
 Held counts and ledger
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -122,7 +122,6 @@ module cpe_pool
   logic [7:0]              shared_fits;          // S + k within W and the live bound
   logic [7:0]              alone_fits;           // k within W and the live bound
   logic [MAX_BUFFERS:0]    fits_with_floor;      // shared part fits when the floor part is f
-  logic [MAX_BUFFERS:0]    reservable;           // shared part fits with nothing else held
   logic                    whole_floor;
   logic                    at_hand;
   logic                    holder;
@@ -140,7 +139,7 @@ module cpe_pool
   logic                    reserve_take;
   logic                    reserve_release;
   logic [2:0]              full_floor_part;      // floor part with none of the floor held
-  logic                    holder_fits;
+  logic                    reserve_fits;         // shared part with the whole floor free fits alone
   logic                    holder_comm;
 
   // REGISTER ACCESS
@@ -416,7 +415,6 @@ module cpe_pool
   always_comb begin
     for (int f = 0; f <= MAX_BUFFERS; f++) begin
       fits_with_floor[f] = shared_fits[3'(decide_count - 3'(f))];
-      reservable[f] = alone_fits[3'(decide_count - 3'(f))];
     end
   end
 
@@ -471,7 +469,7 @@ module cpe_pool
           grant_status[s] <= GRANT_BUSY;
         end else if (granted) begin
           grant_status[s] <= GRANT_OK;
-        end else if ((holder && holder_fits) || reserve_take) begin
+        end else if ((holder && reserve_fits) || reserve_take) begin
           grant_status[s] <= GRANT_HOLDER;
         end else begin
           grant_status[s] <= GRANT_REFUSED;
@@ -491,14 +489,16 @@ module cpe_pool
   // STARVATION RESERVATION
   // While the reservation is held, S and the floor-held count of the
   // holder's communicator can only fall, since no other request of that
-  // communicator is granted. The holder keeps it while its shared part with
-  // its whole floor free fits with nothing else held, and gives it up on a
-  // grant or when a parity drop, a lowered watermark or a lowered floor
-  // leaves that part over W_eff, which it could then never meet.
+  // communicator is granted. Take and keep are both judged on the shared
+  // part with the whole floor free, not on the decision's floor part, so
+  // that floor held by the communicator's own steps cannot keep a request
+  // from the reservation. The holder gives it up on a grant or when a
+  // parity drop, a lowered watermark or a lowered floor leaves that part
+  // over W_eff, which it could then never meet.
   assign full_floor_part = (floor_value >= 12'(decide_count)) ? decide_count : floor_value[2:0];
-  assign holder_fits = alone_fits[3'(decide_count - full_floor_part)];
-  assign reserve_take = decide_alloc && decide_urgent && !reserve_valid && shared_short && reservable[floor_part];
-  assign reserve_release = decide_alloc && holder && (granted || !holder_fits);
+  assign reserve_fits = alone_fits[3'(decide_count - full_floor_part)];
+  assign reserve_take = decide_alloc && decide_urgent && !reserve_valid && shared_short && reserve_fits;
+  assign reserve_release = decide_alloc && holder && (granted || !reserve_fits);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
