@@ -21,7 +21,15 @@ package pool_reservation_pkg;
   localparam int STREAM_STEP = 60;         // one buffer, slice 3
   localparam int STREAM_OPS = 2;
   localparam int FLOOR_OP = 1;             // single buffer of the holder's communicator, slice 1
-  localparam int TAKE_CYCLES = 100;        // several retries of the urgent holder
+  localparam int RETRY_CYCLES = 100;       // several retries of the urgent holder
+  localparam int STREAM_FIRST = 16;        // entries 16 to 215 of slice 1
+  localparam int STREAM_LENGTH = 200;
+  localparam int STREAM_LEAD_CYCLES = 400;
+  localparam int STREAM_COMPLETION_LOW = 28;
+  localparam int STREAM_COMPLETION_HIGH = 34;
+  localparam int TAKING_REFUSAL = 5;       // four make the step urgent
+  localparam int OWN_STREAM_LIMIT = 122;   // derived at case_own_stream
+  localparam int OWN_STREAM_WATCH = 5000;  // from the START
 
   class reservation_bench extends cpe_unit_bench;
     longint descriptor_cycles;             // beat to descriptor, step without buffers
@@ -429,14 +437,15 @@ package pool_reservation_pkg;
     endtask
 
     // Four-buffer holder at F = 1 and W = 3 beside single buffers of its own
-    // communicator. The holder can take the reservation only at a refusal
-    // that finds its floor free and the reservation free, and E or a step of
-    // the stream can take it first. A single buffer of 40 therefore holds the
-    // floor while the holder becomes urgent and is freed before E and the
-    // stream start, so that the holder is then the only request at the pool
-    // and its next refusal takes the reservation. The communicator is
-    // steered to slice 1 for the holder's events and to slice 3 for the
-    // stream, and it is moved only while none of its events is in flight.
+    // communicator. A single buffer of 40 holds the floor while the holder
+    // becomes urgent. The holder's first urgent refusal takes the
+    // reservation all the same, because 4 - min(4, F) = 3 fits W_eff with
+    // nothing else held, so E and the stream start after the take. The
+    // single buffer is freed before they start, since the holder can only be
+    // granted with f = 1 and s = 3 once C's buffers are back. The
+    // communicator is steered to slice 1 for the holder's events and to
+    // slice 3 for the stream, and it is moved only while none of its events
+    // is in flight.
     task case_own_floor_in_use();
       int stream_grants;
       int urgent_refusals;
@@ -465,7 +474,7 @@ package pool_reservation_pkg;
       for (int op = 0; op < 3; op++)
         wait_issued(2, op, FLOOR_GRANT_LIMIT, "C, one buffer");
 
-      // H refused with its floor in use, s = 4
+      // H urgent with its floor in use, s = 4
       start_step(HOLDER, FLOOR_OP, ONE_BUFFER, 1);
       wait_issued(1, FLOOR_OP, FLOOR_GRANT_LIMIT, "single buffer from the floor of communicator 40");
       start_step(HOLDER, 0, FOUR_BUFFERS, 1);
@@ -475,7 +484,7 @@ package pool_reservation_pkg;
         unit_fail($sformatf("%s: FLOOR_HELD[40] reads %0d with its single buffer held, expected 1", case_name,
                             floor_held));
 
-      // floor freed, H takes the reservation alone
+      // floor freed, H still refused
       void'(release_op(1, FLOOR_OP));
       wait_idle(1, FLOOR_OP, 1000);
       for (int attempt = 0; attempt < 50; attempt++) begin
@@ -485,15 +494,15 @@ package pool_reservation_pkg;
         tick(20);
       end
       refusals(HOLDER, urgent_refusals);
-      tick(TAKE_CYCLES);
+      tick(RETRY_CYCLES);
       refusals(HOLDER, later_refusals);
       if (floor_held != 0 || later_refusals == urgent_refusals || issued(HOLDER, 0)) begin
-        unit_fail($sformatf("%s: reservation not taken before E and the stream start: FLOOR_HELD[40] reads %0d after its single buffer was freed, holder refused %0d times in the next %0d cycles",
-                            case_name, floor_held, later_refusals - urgent_refusals, TAKE_CYCLES));
+        unit_fail($sformatf("%s: holder not waiting with its floor free before E and the stream start: FLOOR_HELD[40] reads %0d after its single buffer was freed, holder refused %0d times in the next %0d cycles",
+                            case_name, floor_held, later_refusals - urgent_refusals, RETRY_CYCLES));
         close_case();
         return;
       end
-      note($sformatf("%s: holder refused %0d times with its floor free and no other request", case_name,
+      note($sformatf("%s: holder refused %0d times with its floor free, before E and the stream start", case_name,
                      later_refusals - urgent_refusals));
 
       // neither E nor the stream passes the holder
@@ -541,6 +550,139 @@ package pool_reservation_pkg;
           wait_idle(3, op, 1000);
       completion_low = 1;
       completion_high = 20;
+      close_case();
+    endtask
+
+    // Four-buffer step of 40 beside a stream of single buffers of 40 that
+    // never stops, at F = 3 and W = 1. The stream holds one or two floor
+    // handles at nearly every decision, which leaves s at 2 or 3, so the step
+    // fits only once the reservation has stopped the stream and those
+    // handles have come back. Its completion is held until the last ledger
+    // read.
+    //
+    // The bound counts as timed_step does, from the step's first request to
+    // its grant, plus the 6-cycle grant path. A request is asked again 7
+    // cycles after the last, or 9 behind the two stream entries. The take
+    // needs four such rounds, and the ledger reads up to the take can answer
+    // two of its requests busy, 54 cycles. The stream step granted last
+    // before the take has its free taken by the pool at most 34 + 19 cycles
+    // after its grant (its descriptor, the completion, the slice as for a
+    // START, the free queue). One more round and the grant path add 9 and 6,
+    // 122 in all.
+    task case_own_stream();
+      bit [63:0] data;
+      cpe_request read;
+      longint beat;
+      int first_refusals;
+      int first_grants;
+      int refused;
+      int grants;
+      int grants_before_take;
+      int grants_at_take;
+      int passing;
+      int latency;
+      longint grant_cycle;
+      bit take_seen;
+      open_case("four buffers beside a stream of their own communicator");
+      steer(HOLDER, 1);
+      await_all();
+
+      // one four-buffer entry and a program of 200 single buffers
+      write_step(1, FOUR_BUFFERS, random_entry(0, 4, 1));
+      clear_programs();
+      foreach (traffic_comms[s]) begin
+        traffic_comms[s].clear();
+        traffic_ops(s, 0);
+      end
+      add_program(1, STREAM_FIRST, STREAM_LENGTH, 0, 0, 1, 1);
+      traffic_comms[1].push_back(HOLDER);
+      await_all();
+      write_expect(WATERMARK, 1, DONE);
+      write_expect(FLOOR_BASE + HOLDER, 3, DONE);
+
+      // ops 1 and 2 start again at the end of each run
+      for (int op = 1; op <= STREAM_OPS; op++) begin
+        traffic_member[1][op] = 1;
+        free_ops[1].push_back(op);
+      end
+      completion_low = STREAM_COMPLETION_LOW;
+      completion_high = STREAM_COMPLETION_HIGH;
+      traffic_on = 1;
+      tick(STREAM_LEAD_CYCLES);
+      cfg_read(LEDGER_BASE + HOLDER, data);
+      first_refusals = data[63:40];
+      first_grants = data[39:16];
+
+      start_step(HOLDER, 0, FOUR_BUFFERS, 1);
+      do
+        tick_to_beat();
+      while (!model.ops[1][0].active);
+      beat = last_beat_cycle;
+
+      // LEDGER[40] is read back to back until a read counts five refusals,
+      // and once more after the grant. The stream is met from the floor
+      // until the take, so the step's own refusals are the only ones of 40
+      // and that read follows the take. From there to the last read only the
+      // step's own grant may be added, because the stream is held back until
+      // the grant and finds neither floor nor W free after it. The reads stop
+      // at the take, since each one answers the requests of its cycle busy.
+      take_seen = 0;
+      grant_cycle = -1;
+      grants_before_take = 0;
+      grants_at_take = 0;
+      read = issue(0, LEDGER_BASE + HOLDER, 0);
+      forever begin
+        tick(1);
+        if (grant_cycle < 0 && issued(HOLDER, 0))
+          grant_cycle = last_step_cycle;
+        if (read != null && read.done) begin
+          refused = read.result[63:40] - first_refusals;
+          grants = read.result[39:16] - first_grants;
+          if (refused < TAKING_REFUSAL) begin
+            grants_before_take = grants;
+          end else begin
+            take_seen = 1;
+            grants_at_take = grants;
+          end
+          read = (take_seen || grant_cycle >= 0) ? null : issue(0, LEDGER_BASE + HOLDER, 0);
+        end
+        if (read == null && (grant_cycle >= 0 || cycle - beat >= OWN_STREAM_WATCH))
+          break;
+      end
+      cfg_read(LEDGER_BASE + HOLDER, data);
+      refused = data[63:40] - first_refusals;
+      grants = data[39:16] - first_grants;
+
+      if (grant_cycle >= 0) begin
+        latency = grant_cycle - beat - descriptor_cycles;
+        note($sformatf("%s: four-buffer step granted, latency %0d cycles (bound %0d), LEDGER[40] counts %0d refusals and %0d grants since its START",
+                       case_name, latency, OWN_STREAM_LIMIT, refused, grants));
+        if (latency > OWN_STREAM_LIMIT)
+          unit_fail($sformatf("%s: four-buffer step granted after %0d cycles, bound %0d", case_name, latency,
+                              OWN_STREAM_LIMIT));
+      end else begin
+        unit_fail($sformatf("%s: four-buffer step not granted within %0d cycles, LEDGER[40] counts %0d refusals and %0d grants since its START",
+                            case_name, OWN_STREAM_WATCH, refused, grants));
+      end
+
+      // stream held back from the take to the grant
+      if (!take_seen) begin
+        unit_fail($sformatf("%s: no ledger read counted a fifth refusal before the grant, so the stream was not judged",
+                            case_name));
+      end else begin
+        passing = grants - grants_at_take - (grant_cycle >= 0 ? 1 : 0);
+        note($sformatf("%s: %0d grants of communicator 40 between the last read before the take and the first after it, not judged",
+                       case_name, grants_at_take - grants_before_take));
+        if (passing > 0)
+          unit_fail($sformatf("%s: %0d single buffers of communicator 40 granted after the fifth refusal of the four-buffer step",
+                              case_name, passing));
+      end
+
+      // stream stopped, its runs left to end
+      traffic_on = 0;
+      completion_low = 1;
+      completion_high = 20;
+      void'(release_op(1, 0));
       close_case();
     endtask
 
@@ -616,6 +758,7 @@ package pool_reservation_pkg;
       case_floor_lowered();
       case_floor_held_back();
       case_own_floor_in_use();
+      case_own_stream();
       case_single_buffers();
       case_too_large();
       $display("worst grant latency beside a refused request: %0d cycles (bound %0d)", worst_latency,
