@@ -17,8 +17,10 @@ cells, and items 34 to 37 were found by its builds and checks (run record
 R31). Items 38 and 39 are the findings of the review of release 1.4's mends,
 on a bench of the pool alone (run record R32). Items 40 to 43 come from the
 review of release 1.5's admission unit and from its bench runs (run record
-R33). Later work that changes the
-architecture is reviewed in the same way and added to this table.
+R33). Item 43 was then mended in release 1.6, and item 44 is the finding
+of the review of that mend, on a bench of the pool alone (run record R34).
+Later work that changes the architecture is reviewed in the same way and
+added to this table.
 
 The names are those of the specification (Tinos-CPE specification). Each run
 is a run of the self-checking top-level testbench. The results are those of
@@ -489,9 +491,10 @@ Verilator and in the four-state simulator.
    * - 42
      - The reservation case "holder's own floor in use" assumed that the
        holder takes the reservation before the probe step E and the stream
-       of its own communicator. The holder can take it only at a refusal
-       that finds its floor free, and urgent stream steps or E can take it
-       first, which is allowed. The old case passed 4 of 12 seeds on either
+       of its own communicator. With the take judged on the decision's floor
+       part (item 43) the holder could take it only at a refusal that found
+       its floor free, and urgent stream steps or E could take it first,
+       which the rules allowed. The old case passed 4 of 12 seeds on either
        admission unit.
      - minor
      - The case holds the floor with one buffer of the holder's
@@ -502,18 +505,35 @@ Verilator and in the four-state simulator.
      - pass on 12 of 12 seeds on either admission unit; both faulty pools
        of item 38 still fail it
    * - 43
-     - The take of the reservation uses the floor part of the decision,
-       while keeping it uses the whole floor. Single-buffer steps of the
-       holder's own communicator that hold its floor can keep a multi-buffer
-       request from the reservation for as long as their timing lines up,
-       and no rule bounds that wait.
+     - A take of the reservation judged on the floor part of the decision,
+       while the keep is judged on the whole floor, lets one-buffer steps of
+       a communicator that hold part of its floor keep a multi-buffer step
+       of the same communicator from the reservation. With ``W`` = 1 and
+       ``F[c]`` = 3, a four-buffer step beside a stream of one-buffer steps
+       of ``c`` was not granted in 40,000 cycles.
+     - major
+     - The take is judged, as the keep is, on the shared part with the whole
+       floor free, ``n - min(n, F[c])`` (release 1.6).
+     - ``make unit-reservation``, case four buffers beside a stream of
+       their own communicator
+     - pass, granted in 48 to 97 cycles on seeds 1 to 12 against a bound of
+       122; the old take (``take_on_decision_floor.patch``) fails it on
+       every seed
+   * - 44
+     - At the pool's own pins, a request for 5 buffers of a communicator
+       whose floor is 5 or more, at ``W`` = 0, is short of shared capacity
+       by one (the floor part stops at 4) while its shared part with the
+       whole floor free is 0, so an urgent one takes the reservation and
+       holds it while ``W`` stays 0. At ``W`` = 1 it is granted 4 handles,
+       5 are popped, and one handle and one count of ``S`` are lost.
+       Release 1.5's pool grants it the same way.
      - minor
-     - None in release 1.5. A take judged with the whole floor, as the
-       keep is, passed ``make unit-reservation`` in a trial of the pool and
-       would change the interface note's rule, so it waits for a release
-       that may change the pool.
-     - ``make unit-reservation`` traces
-     - open
+     - None in the RTL: a slice never sends a count above 4, since a
+       step's count of 5 to 7 is taken as 4. The interface note now leaves
+       the pool's answer to such a count undefined, where it said that the
+       request is refused.
+     - bench of the pool alone, outside the project's tests
+     - open; cannot occur in the block
 
 The review also recomputed these budgets and found them to hold: slice area
 at 54%, the 5:1 outline, the slice pins on one 88 um edge of M4, the M6 tracks

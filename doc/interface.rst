@@ -335,8 +335,9 @@ Buffer pool
 
 The pool holds 2,048 staging-buffer handles (0 to 2047). A request names a
 communicator ``c`` and ``n`` buffers (1 to 4) and is granted in full or
-refused in full. A request with a count of 5 to 7 is never granted, and it is
-refused for resources (status 0) when it wins arbitration. The pool keeps:
+refused in full. A slice never requests more than 4, since a step's count of
+5 to 7 is taken as 4, and the pool's answer to a larger count at its pins is
+not defined. The pool keeps:
 
 - ``F[c]``, the reserved floor of each communicator (configuration);
 - ``Hf[c]``, the floor-held count, the handles held by ``c`` that are labelled
