@@ -5,7 +5,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
 
 # LEVELS
-# Release 1.5 is the 1 GHz grade with spare cells in both levels, built as
+# Release 1.6 is the 1 GHz grade with spare cells in both levels, built as
 # cpe_slice_1g_spares and tinos_cpe_1g_spares. Each level takes the grade's
 # design description and constraints (GRADE_OF_name), its settings include
 # the grade's and the 850 MHz level's (BASE_LEVEL_name), and the files that
@@ -170,7 +170,7 @@ $(BLOCK_POWER_$(TOP_LEVEL)): ir-$(SLICE_LEVEL)
 $(foreach level,$(LEVELS),$(eval $(call layout_stages,$(level))))
 
 # DROP-IN REFERENCE
-# Release 1.5 keeps release 1.3's outline and pins: each level's signal
+# Release 1.6 keeps release 1.3's outline and pins: each level's signal
 # pins are placed from its reference LEF, and sign-off's frozen tables
 # compare both final layouts with the reference DEFs (outline, rows, macros
 # and pins). make drop-in writes them again from the build folder of
@@ -195,8 +195,8 @@ ir: $(foreach level,$(LEVELS),$(BUILD)/$(level)/ir.stamp)
 
 # HAND-OFF VIEWS
 # GDS, LEF, netlist, and a Liberty view and a SPEF file for each corner, with
-# the constraints of every mode, under build/handoff/release_1_5.
-RELEASE := $(BUILD)/handoff/release_1_5
+# the constraints of every mode, under build/handoff/release_1_6.
+RELEASE := $(BUILD)/handoff/release_1_6
 # GDS, LEF, netlist, and a Liberty view and a SPEF file for each corner, with
 # the constraints of every mode, under build/handoff/LEVEL.
 #   $(call handoff_views,LEVEL[,FOLDER,OUT])
@@ -310,7 +310,7 @@ $(1)/flat_timing.txt: $(call release_flat,$(2),.txt) scripts/flat_timing_report.
 	tclsh scripts/flat_timing_report.tcl $$@ $(call release_flat,$(2),.txt)
 endef
 
-$(eval $(call release_tables,$(RELEASE),$(CHECK_DIR),$(BUILD)/$(SLICE_LEVEL),$(BUILD)/$(TOP_LEVEL),$(TOP_LEVEL),$(SLICE_PINS),$(BIST_LOG),1_5))
+$(eval $(call release_tables,$(RELEASE),$(CHECK_DIR),$(BUILD)/$(SLICE_LEVEL),$(BUILD)/$(TOP_LEVEL),$(TOP_LEVEL),$(SLICE_PINS),$(BIST_LOG),1_6))
 
 handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(SCAN_MAP) $(SCAN_FLOPS) $(TABLES) $(SPARE_MAPS)
 
@@ -507,9 +507,9 @@ signoff: handoff ir
 IMAGE_WIDTH_cpe_slice := 480
 IMAGE_WIDTH_tinos_cpe := 960
 
-images: runs/release_1_5_cpe_slice.png runs/release_1_5_tinos_cpe.png
+images: runs/release_1_6_cpe_slice.png runs/release_1_6_tinos_cpe.png
 
-runs/release_1_5_%.png: $(BUILD)/%_1g_spares/12_finish.stamp flow/lib/image.tcl flow/lib/image.py
+runs/release_1_6_%.png: $(BUILD)/%_1g_spares/12_finish.stamp flow/lib/image.tcl flow/lib/image.py
 	@mkdir -p $(BUILD)/images
 	LEVEL=$*_1g_spares DESIGN=$(BUILD)/$*_1g_spares/12_finish.def IMAGE=$(BUILD)/images/$*.png IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	  QT_QPA_PLATFORM=offscreen tclsh flow/lib/image.tcl > $(BUILD)/images/$*.log 2>&1

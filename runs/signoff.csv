@@ -103,19 +103,19 @@ tinos_cpe_1g_spares,bench_grant_latency_cycles,6
 tinos_cpe_1g_spares,bench_pool_allocs_per_cycle,1
 tinos_cpe_1g_spares,bench_pool_frees_per_cycle,1
 tinos_cpe_1g_spares,bench_slice_events_per_cycle,1
-tinos_cpe_1g_spares,cell_area_um2,9834.24
+tinos_cpe_1g_spares,cell_area_um2,9986.72
 tinos_cpe_1g_spares,core_area_um2,37126.7
 tinos_cpe_1g_spares,die_area_um2,46621
 tinos_cpe_1g_spares,excepted_endpoints,108
 tinos_cpe_1g_spares,exceptions,9
-tinos_cpe_1g_spares,hold_slack_ns,0.008019
+tinos_cpe_1g_spares,hold_slack_ns,0.010625
 tinos_cpe_1g_spares,max_delays_ns,1
 tinos_cpe_1g_spares,period_ns,1
-tinos_cpe_1g_spares,power_mw,188.847
-tinos_cpe_1g_spares,setup_slack_ns,0.04287
-tinos_cpe_1g_spares,synth_cells,43813
-tinos_cpe_1g_spares,timed_endpoints,94354
-tinos_cpe_1g_spares,wire_length_um,699207
+tinos_cpe_1g_spares,power_mw,188.768
+tinos_cpe_1g_spares,setup_slack_ns,0.050468
+tinos_cpe_1g_spares,synth_cells,43636
+tinos_cpe_1g_spares,timed_endpoints,94345
+tinos_cpe_1g_spares,wire_length_um,671069
 tinos_cpe_eco,bench_bist_cycles,2628
 tinos_cpe_eco,bench_cycles,57473
 tinos_cpe_eco,bench_events_per_cycle,4

@@ -1,4 +1,4 @@
-# Release 1.5's slice: the 1 GHz grade's slice with spare cells, built from
+# Release 1.6's slice: the 1 GHz grade's slice with spare cells, built from
 # the grade's design description and the release's sources at 1,000 ps.
 include = ["signoff/cpe_slice_1g.limits.toml", "signoff/cpe_slice.common.toml"]
 design = "build/eco/cpe_slice_1g.json"
@@ -23,13 +23,13 @@ name = "mbist"
 sdc = ["constraints/cpe_slice_1g.mbist.sdc"]
 
 # DROP-IN
-# The top of release 1.5 sees release 1.3's slice interface, which is
+# The top of release 1.6 sees release 1.3's slice interface, which is
 # release 1.2's. The reference holds release 1.3's outline, rows, macros and
 # pins.
 [frozen]
 start = "flow/drop_in/cpe_slice.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 is a drop-in for releases 1.3 and 1.4, so the slice keeps the ports, pins and outline that the top's floorplan and channels were built around"
+reason = "release 1.6 is a drop-in for releases 1.3 to 1.5, so the slice keeps the ports, pins and outline that the top's floorplan and channels were built around"
 
 # FAULTS
 # The slice's floorplan check on its placed layout with one spare

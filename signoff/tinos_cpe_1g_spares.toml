@@ -1,6 +1,6 @@
-# Release 1.5's top: the 1 GHz grade's top with spare cells, built from the
+# Release 1.6's top: the 1 GHz grade's top with spare cells, built from the
 # grade's design description and the release's sources at 1,000 ps, on
-# release 1.5's slice.
+# release 1.6's slice.
 include = ["signoff/tinos_cpe_1g.limits.toml", "signoff/tinos_cpe.common.toml"]
 design = "build/eco/tinos_cpe_1g.json"
 
@@ -24,7 +24,7 @@ name = "mbist"
 sdc = ["constraints/tinos_cpe_1g.mbist.sdc"]
 
 # SLICE
-# Release 1.5's own slice, whose sign-off run the levels check reads.
+# Release 1.6's own slice, whose sign-off run the levels check reads.
 
 [[macro]]
 name = "cpe_slice"
@@ -42,11 +42,11 @@ input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
 
 # DROP-IN
-# Release 1.5 is a drop-in for release 1.3, whose outline and pins are
+# Release 1.6 is a drop-in for release 1.3, whose outline and pins are
 # release 1.2's: the chip takes any of them without a change to its
 # floorplan. The reference holds release 1.3's outline, rows, macros and
 # pins.
 [frozen]
 start = "flow/drop_in/tinos_cpe.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 is a drop-in for releases 1.3 and 1.4, whose outline and pins the chip floorplan and the neighbours fix"
+reason = "release 1.6 is a drop-in for releases 1.3 to 1.5, whose outline and pins the chip floorplan and the neighbours fix"
