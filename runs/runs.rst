@@ -764,3 +764,49 @@ area for a synthesis run.
      - 0
      - 9,799.2
      - ``r33_release_1_5_admission.rst``
+   * - R34
+     - ``tinos_cpe_1g_spares``
+     - first build of the mended pool with release 1.5's flow; flat timing
+       failed hold at FF (-0.1 ps) and sign-off's slack group failed hold
+       (-5.1 ps) at input ports that the flow read at +7.3 ps
+     - 78.9 (ECO stage)
+     - 0
+     - -5.1 (sign-off)
+     - 0 (9)
+     -
+     - 9,770.5
+     - ``r34_release_1_6_reservation.rst``
+   * - R34
+     - ``tinos_cpe_1g_spares``
+     - the ECO stage with its port reference on the routed wires, 2,925
+       hold buffers; stopped at the IR budget, ``VSS`` 1.504% of the top's
+       1.5%
+     - 78.8 (ECO stage)
+     - 0
+     - 11.0 (ECO stage)
+     - 0 (9)
+     - 0
+     - 9,986.7
+     - ``r34_release_1_6_reservation.rst``
+   * - R34
+     - ``cpe_slice_1g_spares``
+     - release 1.6's slice, byte for byte release 1.5's, sign-off with the
+       release bars, PASS
+     - 87.2
+     - 0
+     - 9.0
+     - 0 (1)
+     - 0
+     - 2,813.3
+     - ``r34_release_1_6_reservation.rst``
+   * - R34
+     - ``tinos_cpe_1g_spares``
+     - release 1.6's top, the reservation's take mended, SLVT given back to
+       LVT with 60 ps of setup kept, sign-off with the release bars, PASS
+     - 50.5
+     - 0
+     - 10.6
+     - 0 (9)
+     - 0
+     - 9,986.7
+     - ``r34_release_1_6_reservation.rst``
