@@ -9,13 +9,14 @@ the run that measured them (see ``runs/``).
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.5 under
-``build/handoff/release_1_5``, one folder a level (``tinos_cpe/`` and
+``make handoff`` writes the views of release 1.6 under
+``build/handoff/release_1_6``, one folder a level (``tinos_cpe/`` and
 ``cpe_slice/``), from the committed sources. The views of releases 1.0 to
 1.3 have the same files and are written by ``make handoff`` at commit
-342a2ee, and those of release 1.4 at commit 4b36754 (sections Release 1.1
-to Release 1.4). A rebuild from a clean clone gave the same files byte for
-byte (run R20 for release 1.0, R32 for release 1.4, R33 for release 1.5).
+342a2ee, those of release 1.4 at commit 4b36754 and those of release 1.5 at
+commit 598e918 (sections Release 1.1 to Release 1.5). A rebuild from a clean
+clone gave the same files byte for byte (run R20 for release 1.0, R32 for
+release 1.4, R33 for release 1.5, R34 for release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,7 @@ memory provider, and their timing rests on typical-only views derated by
 Hand-off tables
 ---------------
 
-``make handoff`` writes these beside the level folders of release 1.5. Each script reads
+``make handoff`` writes these beside the level folders of release 1.6. Each script reads
 the final databases, netlists and constraints as the flow does and copies
 no figure by hand. The scripts marked as checks exit 1, and stop ``make``,
 on a disagreement (bad inputs in ``tests/cases``). Their logs are in
@@ -316,10 +317,9 @@ Release 1.4
 
 Release 1.4 is release 1.3 with three mends, built anew at both levels from
 the mended sources and constraints with release 1.3's settings, outline and
-pins. Only release 1.4 carries the mends; releases 1.0 to 1.3 keep the
-faults below, and a chip on one of them should move to release 1.4 (the 1
-GHz grade) or to release 1.5, which carries them too, or keep to the rules
-that avoid them.
+pins. Releases 1.4 to 1.6 carry the mends, and releases 1.0 to 1.3 keep
+the faults below. A chip on one of those should move to a release of the 1
+GHz grade from 1.4 on, or keep to the rules that avoid them.
 
 - The starvation reservation is released when its holder's shared part,
   with its whole floor free, no longer fits with nothing else held, and no
@@ -386,7 +386,8 @@ Release 1.5
 Release 1.5 is release 1.4 with a mended admission unit in the slice, built
 anew at both levels from the mended sources with release 1.4's settings,
 outline and pins. The slice's pins, its entry count and the pool are
-unchanged, and so is every port rule of the interface note.
+unchanged, and so is every port rule that the interface note gave for
+release 1.4.
 
 - A descriptor takes its credit when it is sent, not when its request
   leaves, and a grant that finds no credit waits in its entry (specification,
@@ -438,6 +439,61 @@ power at TT with the workload's activity is 188.9 mW (sign-off, R33). A
 metal-only change starts from release 1.5's spare cell maps and routed
 databases, as section Release 1.3 describes for that release.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the pool's starvation reservation mended,
+its top laid out anew from the mended sources with release 1.5's settings,
+outline and pins. The slice is release 1.5's, byte for byte.
+
+- An urgent request refused for shared capacity takes the reservation when
+  its shared part with its whole floor free, ``n - min(n, F[c])``, fits
+  with nothing else held, the same test that keeps it (interface note,
+  section Buffer pool). In releases 1.0 to 1.5 the take is judged on the
+  floor part of the decision, so one-buffer steps of a communicator that
+  hold part of its floor can keep a multi-buffer step of the same
+  communicator from the reservation, and refused, for ever. A chip on an
+  earlier release avoids it by keeping ``W_eff`` at least the largest
+  count of any step, so that every urgent request short of shared capacity
+  can take the reservation.
+- A request met wholly from its floor now takes the reservation when its
+  own communicator's steps hold that floor and the shared part of others
+  is short. Until that floor comes back, no shared step of any other
+  communicator is granted.
+
+What differs from release 1.5, on the layouts of run R34:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - change from release 1.5
+   * - ``tinos_cpe.lef``, ``cpe_slice.lef``
+     - none: byte for byte the same files, release 1.3's
+   * - ``tinos_cpe.gds``, ``tinos_cpe.v``
+     - a new layout and netlist of the top inside the same outline, with
+       the same spare groups and ports; 64,926 cells against 62,928,
+       spares included, 2.0% of them SLVT against 6.0%
+   * - ``cpe_slice.gds``, ``cpe_slice.v``, the slice's views
+     - none: byte for byte the same files
+   * - the top's ``*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``, ``*.spef``
+     - written from the new layout, with the same pins
+   * - ``constraints/``
+     - ``mean_arrival.tcl`` names the new layout's reference register
+   * - ``scan_chains.tsv``, ``scan_flops.tsv``
+     - the same 37 chains on the same pins, 767 to 800 flops long; the
+       top's 17 chains are stitched anew, so their first and last flops and
+       their order differ
+   * - ``spare_cells_tinos_cpe.tsv``, ``spare_cells_cpe_slice.tsv``
+     - none: the spares stand where release 1.5 has them
+
+For the chip, release 1.6 needs what release 1.5 needs, but for the IR
+share: the block takes 1.532% of ``VDD`` and 1.909% of ``VSS`` by the IR
+budget, which leaves the chip's grid and bumps 1.468% and 1.091%. Its power
+at TT with the workload's activity is 188.8 mW (sign-off, R34). A metal-only
+change starts from release 1.6's spare cell maps and routed databases.
+
 What the chip must give the block
 ---------------------------------
 
@@ -479,11 +535,12 @@ What the chip must give the block
        R28).
      - Supply
    * - IR share
-     - the block takes up to 1.88% of ``VDD`` and 1.61% of ``VSS``
-       (static, TT) from its M9 straps to its cells, of the 3% a rail it
-       is allowed, so that counted to the cells it leaves the chip's grid
-       and bumps 1.12% on ``VDD`` and 1.39% on ``VSS``. The specification
-       sets no chip share of its own; this split is the project's.
+     - in release 1.0 the block takes up to 1.88% of ``VDD`` and 1.61% of
+       ``VSS`` (static, TT) from its M9 straps to its cells, of the 3% a
+       rail it is allowed, so that counted to the cells it leaves the chip's grid
+       and bumps 1.12% on ``VDD`` and 1.39% on ``VSS``. Each later
+       release's section gives its own share. The specification sets no
+       chip share of its own; this split is the project's.
      - Supply
    * - test controller
      - ``tck`` at 50 MHz, asynchronous to ``clk``. ``bist_start`` (a level,
@@ -641,4 +698,4 @@ are signed off as the README states, with their runs. Release 1.4 gives
 SIGNOFF PASS at both levels (run R32) and passes every check of the
 project's own but one, one slice's rate under bursts of completions.
 Release 1.5 gives SIGNOFF PASS at both levels and passes every check of the
-project's own (run R33). The README lists what the checks leave out.
+project's own (run R33), and so does release 1.6 (run R34). The README lists what the checks leave out.

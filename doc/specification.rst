@@ -1196,7 +1196,9 @@ Area, power and Vt
   area of each level, and the uncontended grant latency is measured by the
   testbench.
 - LVT is the base flavour. SLVT is used only by timing repair, at most 25% of
-  cells, counted by a project script.
+  cells, counted by a project script. At the top, whose static drop their
+  leakage sets, the ECO stage gives SLVT cells back to LVT wherever every
+  path through them keeps 60 ps of setup, the margin of the macro paths.
 
 Test time
 ~~~~~~~~~
