@@ -57,6 +57,15 @@ package pool_reservation_pkg;
       await_all();
     endtask
 
+    // No program, communicator or operation left to the traffic
+    function void clear_traffic();
+      clear_programs();
+      foreach (traffic_comms[s]) begin
+        traffic_comms[s].clear();
+        traffic_ops(s, 0);
+      end
+    endfunction
+
     // Every case starts from a core reset
     task open_case(string name);
       core_reset(10, 0);
@@ -459,11 +468,7 @@ package pool_reservation_pkg;
       write_entries();
       write_expect(WATERMARK, 3, DONE);
       write_expect(FLOOR_BASE + HOLDER, 1, DONE);
-      clear_programs();
-      foreach (traffic_comms[s]) begin
-        traffic_comms[s].clear();
-        traffic_ops(s, 0);
-      end
+      clear_traffic();
       add_program(3, STREAM_STEP, 1, 0, 0, 1, 1);
       traffic_comms[3].push_back(HOLDER);
       await_all();
@@ -589,11 +594,7 @@ package pool_reservation_pkg;
 
       // one four-buffer entry and a program of 200 single buffers
       write_step(1, FOUR_BUFFERS, random_entry(0, 4, 1));
-      clear_programs();
-      foreach (traffic_comms[s]) begin
-        traffic_comms[s].clear();
-        traffic_ops(s, 0);
-      end
+      clear_traffic();
       add_program(1, STREAM_FIRST, STREAM_LENGTH, 0, 0, 1, 1);
       traffic_comms[1].push_back(HOLDER);
       await_all();
@@ -696,11 +697,7 @@ package pool_reservation_pkg;
       await_all();
       write_entries();
       write_expect(WATERMARK, 12, DONE);
-      clear_programs();
-      foreach (traffic_comms[s]) begin
-        traffic_comms[s].clear();
-        traffic_ops(s, 0);
-      end
+      clear_traffic();
       for (int k = 0; k < 3; k++) begin
         add_program(model.route(50 + k), 60, 8, 0, 0, 1, 1);
         traffic_comms[model.route(50 + k)].push_back(50 + k);
